@@ -1,0 +1,264 @@
+=====================================
+Mackerel-DISMON interface
+=====================================
+
+This document specifies what is seen at the ports of ``dismon``, fully
+enough to verify the block from them.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - the only clock, 941 ps in ``func``
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low
+   * - ``s_axis_tdata``
+     - in
+     - 16
+     - [7:0] left luma, [15:8] right luma; configuration data on packet beats
+   * - ``s_axis_tuser``
+     - in
+     - 2
+     - [0] start of frame, [1] configuration packet beat
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - last pixel of a line
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     -
+   * - ``s_axis_tready``
+     - out
+     - 1
+     -
+   * - ``m_axis_disp_tdata``
+     - out
+     - 16
+     - map word
+   * - ``m_axis_disp_tuser``
+     - out
+     - 1
+     - first word of a map frame
+   * - ``m_axis_disp_tlast``
+     - out
+     - 1
+     - last word of a map line
+   * - ``m_axis_disp_tvalid``
+     - out
+     - 1
+     -
+   * - ``m_axis_disp_tready``
+     - in
+     - 1
+     -
+   * - ``m_axis_rpt_tdata``
+     - out
+     - 64
+     - line or frame report
+   * - ``m_axis_rpt_tlast``
+     - out
+     - 1
+     - 1 on a frame report, 0 on a line report
+   * - ``m_axis_rpt_tvalid``
+     - out
+     - 1
+     -
+   * - ``m_axis_rpt_tready``
+     - in
+     - 1
+     -
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 16
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - scan chain outputs, 0 until the flow stitches the chains
+
+All three streams follow AXI4-Stream: a transfer happens on a rising edge
+of ``clk`` with ``tvalid`` and ``tready`` both high. Once ``tvalid`` is
+high on an output, it and the data stay until the transfer. Every output
+comes straight from a flop.
+
+Input stream
+============
+
+Beats
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``tuser[1]``
+     - ``tuser[0]``
+     - Beat
+   * - 0
+     - 1
+     - first pixel of a frame (start of frame)
+   * - 0
+     - 0
+     - pixel
+   * - 1
+     - x
+     - configuration packet beat
+
+A line is the pixel beats up to and including the one with ``tlast``. A
+start-of-frame beat opens a frame and closes the open one, if any. Pixel
+beats that arrive while no frame is open (after reset, or after a
+configuration packet) are accepted and dropped, and produce no output.
+A legal frame has lines of 128 to 1920 pixels, all of one width. For
+other streams the outputs are unspecified, but the block keeps accepting
+beats and recovers at the next start of frame.
+
+Configuration packet
+--------------------
+
+A packet is four consecutive beats with ``tuser[1] = 1``. Beat ``i``
+carries bits ``[16 i + 15 : 16 i]`` of the 64-bit packet. ``tlast`` should
+be set on the fourth beat and is ignored. A pixel beat between packet beats
+drops the incomplete packet. Packets belong between frames: the first beat
+of a packet closes the open frame, if any. A complete packet becomes the
+pending set, replacing any earlier pending set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Reset value
+   * - [9:0]
+     - ``p_near``, near percentile point per 1024
+     - 51
+   * - [19:10]
+     - ``p_far``, far percentile point per 1024
+     - 973
+   * - [30:20]
+     - ``E``, edge-zone width in pixels
+     - 64
+   * - [40:31]
+     - ``parallax_limit``, depth budget for ``far - near``, quarter pixels, unsigned
+     - 200
+   * - [50:41]
+     - ``divergence_limit``, quarter pixels, signed
+     - 40
+   * - [54:51]
+     - ``u``, uniqueness ratio
+     - 2
+   * - [63:55]
+     - reserved, ignored
+     -
+
+At every accepted start-of-frame beat the pending set is captured for that
+frame. Every map word, line report and frame report of the frame uses the
+captured set. A packet that arrives during a frame's blanking after the
+frame has closed therefore applies from the next start of frame, and so
+does the first packet after reset.
+
+Disparity stream
+================
+
+For every input line ``n >= 6`` of an open frame the block sends one map
+line of ``W`` words, in column order. ``tlast`` is set on the last word of
+each map line and ``tuser`` on the first word of map line 0. The word format
+and its computation are in the block specification.
+
+Report stream
+=============
+
+One line report follows each map line, after the map line's last word has
+been computed. One frame report follows the last line report of each
+frame, when the frame has closed (at the next start of frame or
+configuration packet). A frame with fewer than seven lines gives only a
+frame report. Report words keep their order and are never dropped: a map
+line does not start, and a frame-closing beat is not accepted, until the
+report entry for it is reserved, so backpressure on ``m_axis_rpt`` stalls
+``s_axis`` instead of losing reports.
+
+Line report (``tlast = 0``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [10:0]
+     - map line number within the frame
+   * - [11]
+     - empty (no valid word)
+   * - [12]
+     - edge-zone flag
+   * - [13]
+     - divergence flag
+   * - [14]
+     - depth-budget flag
+   * - [15]
+     - 0
+   * - [24:16]
+     - ``near`` percentile, quarter pixels, signed (0 when empty)
+   * - [33:25]
+     - ``far`` percentile (0 when empty)
+   * - [44:34]
+     - valid word count
+   * - [55:45]
+     - edge-zone count
+   * - [63:56]
+     - frame number, modulo 256
+
+Frame report (``tlast = 1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [10:0]
+     - map lines in the frame
+   * - [11]
+     - some line was empty
+   * - [12]
+     - some line had the edge-zone flag
+   * - [13]
+     - some line had the divergence flag
+   * - [14]
+     - some line had the depth-budget flag
+   * - [15]
+     - 0
+   * - [24:16]
+     - least ``near`` over the non-empty lines (0 if none)
+   * - [33:25]
+     - greatest ``far`` over the non-empty lines (0 if none)
+   * - [44:34]
+     - lines with at least one of the three flags
+   * - [55:45]
+     - empty lines
+   * - [63:56]
+     - frame number, modulo 256
+
+The frame number is 0 for the first frame after reset and counts frame
+reports.
+
+Reset
+=====
+
+``rst_n`` must be held low for at least 16 cycles. While it is low, and
+until the histogram banks are cleared after it rises, ``s_axis_tready`` is
+low, and ``m_axis_disp_tvalid`` and ``m_axis_rpt_tvalid`` are low from the
+first cycle after ``rst_n`` is sampled low. After reset no frame is open,
+the configuration is at its reset values and the frame number is 0.
