@@ -132,10 +132,12 @@ Configuration packet
 
 A packet is four consecutive beats with ``tuser[1] = 1``. Beat ``i``
 carries bits ``[16 i + 15 : 16 i]`` of the 64-bit packet. ``tlast`` should
-be set on the fourth beat and is ignored. A pixel beat between packet beats
-drops the incomplete packet. Packets belong between frames: the first beat
-of a packet closes the open frame, if any. A complete packet becomes the
-pending set, replacing any earlier pending set.
+be set on the fourth beat and is ignored. Any pixel beat between packet
+beats, a dropped one included, drops the incomplete packet. Packets belong
+between frames: every configuration beat closes the open frame, if any. A
+packet sent between two lines of a frame therefore ends that frame, and the
+frame's remaining lines are dropped until the next start of frame. A
+complete packet becomes the pending set, replacing any earlier pending set.
 
 .. list-table::
    :header-rows: 1
