@@ -10,11 +10,10 @@ divergence and depth-budget rules. The block is one flat ASAP7 hard macro,
 ``dismon``, with one clock (``clk``), one synchronous active-low reset
 (``rst_n``) and two timing modes, ``func`` (941 ps) and ``shift`` (10 ns).
 
-This document follows the architecture plan and the block owner's
-requirements. Where it departs from the plan, the reason is given in place.
-Port-level behaviour is in the interface specification (``interface.rst``);
-this document covers the algorithm, the micro-architecture, memories,
-clocking, reset, scan and floorplan.
+The design follows the architecture plan and the block owner's
+requirements, and where it departs from the plan the reason is given in
+place. What is seen at the ports is specified in the interface
+specification.
 
 Parameters
 ==========
@@ -34,6 +33,7 @@ Parameters
    * - ``DISP_DEPTH``
      - 4
      - disparity words that the output can hold (FIFO plus port register)
+       and disparity credits, 5 at 32 lanes (see Output)
    * - ``RPT_DEPTH``
      - 4
      - report words that the output can hold
@@ -169,8 +169,14 @@ the frame's first input line:
 * edge-zone count: valid words with ``disp < 0`` and ``x < E`` or
   ``x >= W - E``; the edge flag is set when the count is not zero;
 * divergence flag: not empty and ``far > divergence_limit`` (signed);
-* depth-budget flag: not empty and ``far - near > parallax_limit``
-  (unsigned).
+* depth-budget flag: not empty and ``far - near > parallax_limit``, with
+  the difference taken as a signed number, so a negative spread (possible
+  when ``p_far < p_near``) never raises it.
+
+A rejected pixel keeps its disparity and best cost in the map word, with
+the valid bit at 0. Note that a zero-disparity object next to texture can
+refine to -0.25 or -0.5 pixels at its boundary, and such a word counts as
+negative parallax in the edge zone.
 
 Report formats are in the interface specification.
 
@@ -205,6 +211,58 @@ A slot starts only when:
   beat that closes a frame, a report entry has been reserved,
 * no reset is in progress.
 
+Census front end
+----------------
+
+Each eye has its own front end (``dismon_census``). It keeps the six
+previous lines of its eye in three line SRAMs and a 7x7 window of luma in
+flops. For every slot that carries a pixel at column ``c`` it gives the
+census word of centre ``c - 3`` on the row three lines up. A slot takes
+four cycles of the front end, counted from ``slot_start`` in phase 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Work (registered at the end of the phase)
+   * - 0
+     - The slot's luma, column and line end are held, and the read of word
+       ``c / 8`` is issued to the three SRAMs.
+   * - 1
+     - The SRAMs read the word. The new pixel goes into the line word, which
+       gathers the current line eight pixels at a time.
+   * - 2
+     - The window shifts by one column, taking the six older rows of column
+       ``c`` from the read data and the new pixel below them. When the slot
+       ends a word, the three SRAMs write the word back with its lines moved
+       down by one.
+   * - 3
+     - The 48 comparisons with the window centre are registered as
+       ``census`` and ``census_valid``.
+
+A slot ends a word at column ``c mod 8 = 7`` and at the line's last pixel,
+whose word may be partly filled (see Line SRAMs). The write data in
+phase 2 is the read data of the same cycle, passed from macro to macro
+through wiring only. The kit's abstract model gives 218 ps from clock to
+read data and 50 ps of write-data setup, which leaves about 645 ps of the
+941 ps cycle for that wire after the 28 ps uncertainty. This figure rests
+on the abstract model and is an estimate.
+
+``census_valid`` is 1 when the slot carried a pixel at column 6 or more,
+so that all seven window columns belong to the current line. For the first
+six pixels of a line the window still holds the end of the line before. A
+pad slot leaves the window and ``census`` alone and clears
+``census_valid``. Whether the frame already has six earlier lines is not
+known here, and the pixel path tags it.
+
+Both outputs change only at the edge that ends phase 3. They are therefore
+stable from phase 4 of one slot through phase 3 of the next slot, and the
+window can take them at any edge in that interval. At ``G = 4`` the
+interval is the whole of the next slot. The four phases of one slot must
+not overlap those of the next, and the SRAM port is busy in phases 1 and 2
+only, so the front end needs ``G >= 4``, which both supported lane counts
+meet. The front-end clock gate is on in every cycle of a slot.
+
 Left delay and window
 ---------------------
 
@@ -235,6 +293,298 @@ specification.
 
 (stage chart to be filled from the RTL)
 
+Histogram
+---------
+
+The histogram (``dismon_histogram``) counts the valid map words of each
+map line in one of two SRAM banks and, when the line ends, scans that bank
+for the two percentiles. The banks swap at the word with ``res_last``. The
+bank that was open is then closed and scanned, and the other bank, which
+its own last scan left at zero, takes the next line's words.
+
+A valid word increments its bin by read, add and write. With the word on
+the result bus in cycle ``t``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - ``t``
+     - word on the result bus, read of word ``bin / 2`` requested
+   * - ``t + 1``
+     - the open bank reads the word
+   * - ``t + 2``
+     - the count of the bin's half is incremented in a register
+   * - ``t + 3``
+     - the bank writes the word back
+
+The next word's read lands in cycle ``t' + 1``. When the two pushes are at
+least 3 cycles apart this is cycle ``t + 4`` or later, after the write, so
+a bin hit twice in a row reads its new count and needs no forwarding path.
+Two pushes 2 cycles apart would request the read and the write-back for the
+same cycle, and the write-back would be lost. Map words come at most one a
+slot, so ``G >= 4`` keeps them at least 4 cycles apart. The last word of a
+line is written back in cycle ``t + 3``, well before the scan's first read.
+
+The scan of the closed bank runs on its own, counted from the cycle of the
+line's last word (cycle 0). ``N`` is the number of bank words that held a
+count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles
+     - Step
+   * - 1 to 10
+     - ranks ``floor(V * p / 1024)`` for ``p_near`` and ``p_far``
+   * - 11 to 266 + ``N``
+     - one read per cycle, words 0 to 255 in order. A word that held a count
+       is written back to zero in the cycle after its data appears, and the
+       next read waits one cycle for it.
+   * - up to 272 + ``N``
+     - running sums and percentile search, five stages behind the reads
+   * - 273 + ``N``
+     - ``line_done`` with ``line_empty``, ``line_near``, ``line_far`` and
+       ``line_count``
+
+The 273 cycles are 10 for the ranks, 256 reads and 7 stages from the last
+read to ``line_done``. The writes of words 254 and 255 come after the last
+read, so ``N`` is an upper bound on the added cycles. Each word with a
+count holds at least one valid word of the line, so ``N`` is at most
+``min(W, 256)``. The scan must end before the next map line's last word
+swaps the banks again, and a map line of ``W`` words lasts at least
+``W * G`` cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - ``W``
+     - Scan, at most (cycles)
+     - Next map line, at least (cycles)
+   * - 16
+     - 128
+     - 401
+     - 1024
+   * - 16
+     - 256 and more
+     - 529
+     - 2048
+   * - 32
+     - 128
+     - 401
+     - 512
+   * - 32
+     - 256 and more
+     - 529
+     - 1024
+
+For widths between these, ``273 + W`` stays below ``4 * W``, the
+shortest line at 32 lanes, for every ``W >= 128``, so the scan ends in time
+at both lane counts with a wide margin.
+
+The ranks are formed by shift and add. ``V`` is the line's valid count,
+``p`` is shifted out from its most significant bit, and each step doubles
+a 21-bit product and adds ``V`` when the bit is 1. With ``V <= 1920`` and
+``p <= 1023`` the product fits in 21 bits, and its bits [20:10] are the
+rank. Each bank word gives two running sums, through its even bin and
+through both bins, and each percentile takes the first bin whose sum is
+greater than its rank. The disparity is that bin minus 256. Because
+``p <= 1023``, a rank is at most ``V - 1`` and both percentiles are always
+found when ``V > 0``.
+
+An empty line (``V = 0``) has rank 0 and no sum above it. The scan still
+runs over all 256 words, so ``line_done`` comes at cycle 273 as for any
+line, with ``line_empty`` set and both percentiles 0.
+
+After reset both banks are cleared in parallel, one word of each per
+cycle, so the clear takes 256 cycles. ``ready`` rises after the last
+word, and ``s_axis_tready`` stays low until then.
+
+The histogram clock gate is enabled from ``clock_en``, a flop on the free
+clock that is forced to 1 during reset. It stays on while ``hist_wake``
+shows a pixel in the winner pipeline (so a map word can arrive), during
+the clear, an increment, a scan or any bank access, and for the cycle of
+``line_done``. A term that is true in one cycle lets the
+gate pass the edge at the end of the next cycle, so each term leads the
+work that needs the clock by one cycle. For the same reason
+``hist_wake`` must be high in the cycle before every ``res_push``. Once
+the pipeline is empty and the last scan has ended, the gate is off.
+
+A line end during a scan occurs only in an illegal stream. The histogram
+then ends the old scan at once with a ``line_done``, so that every map
+line still gets one line report.
+
+Monitor and reports
+-------------------
+
+The monitor (``dismon_monitor``) counts the valid words with negative
+disparity in the edge zones of each map line as they pass on the result
+bus. When the histogram gives ``line_done``, it tests the percentiles
+against the limits, writes the line report and adds the line to the
+frame's totals. After a frame has closed and all its line reports have
+been written, it writes the frame report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - last word of a map line on the result bus
+     - 0
+   * - ``line_done``
+     - 273 + ``N`` at most
+   * - line report pushed (``rpt_push``)
+     - ``line_done`` + 2
+   * - frame report pushed, frame closed before its last line report
+     - one cycle after that line report
+   * - frame report pushed, otherwise
+     - ``frame_close`` + 2
+
+``frame_pending`` is set in the cycle after ``frame_close`` and cleared
+with the frame report's push, which also pulses ``frame_report_done``.
+The monitor keeps the totals of one closed frame only, so the input unit
+holds any beat that would close a frame while ``frame_pending`` is high.
+This matters only when a frame closes soon after the one before, such as
+a configuration packet right after a start of frame while the previous
+frame's last line is still being scanned.
+
+Reports are never lost, because every report has an entry in the report
+output before the work that makes it starts. The output counts the
+committed entries, which are the words it holds plus the reservations not
+yet pushed. The input unit reserves one entry with the first beat of every
+input line that makes a map line (for its line report) and one with every
+frame-closing beat (for the frame report), and takes such a beat only
+while ``rpt_room`` shows a committed count below ``RPT_DEPTH``. A push
+turns a reservation into a held word and leaves the count alone, so only a
+reservation or a transfer on ``m_axis_rpt`` moves it. ``rpt_room`` is
+registered from the next count, so a reservation is already counted in the
+following cycle. ``rpt_push`` is never refused and the monitor needs no
+stall. When the consumer holds ``m_axis_rpt_tready`` low, the count reaches
+``RPT_DEPTH`` after four entries, and the next beat that needs an entry
+waits on ``s_axis`` instead.
+
+Configuration sets
+------------------
+
+The configuration unit (``dismon_config``) keeps three sets of the packet
+fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - Loaded from
+     - When
+   * - pending
+     - packet bits [54:0]
+     - a complete packet (``cfg_load``)
+   * - next
+     - pending
+     - every accepted start of frame
+   * - active
+     - pending
+     - at the start of frame, when no frame report is outstanding
+   * - active
+     - next
+     - otherwise, in the cycle after the frame report that leaves none
+       outstanding
+
+A frame report is outstanding from ``frame_close`` to
+``frame_report_done``. A start of frame that closes the open frame counts
+that frame as outstanding in the same cycle, so the new frame's set waits
+for the closed frame's report. Reset puts pending and active at the reset
+values of the interface specification. The active set drives ``u`` in the
+winner, the percentile points in the histogram (taken at each line end)
+and the edge-zone width and limits in the monitor.
+
+The swap falls between the two frames' results. The new frame has no map
+line before its seventh input line, so its first map word needs at least
+``6 * 128`` slots for the first six lines plus 63 slots through the left
+delay line, 831 slots in all. At the start of frame the old frame's last
+map line still has at most 63 pixels in the delay line, and with the lanes
+and the winner it has left the pipeline after at most about 70 slots. Its
+scan then takes at most 529 cycles, and the line report and frame report
+follow 2 and 3 cycles later:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Old frame's report, at most (cycles)
+     - New frame's first map word, at least (cycles)
+   * - 16
+     - 70 * 8 + 532 = 1092
+     - 831 * 8 = 6648
+   * - 32
+     - 70 * 4 + 532 = 812
+     - 831 * 4 = 3324
+
+Input stalls lengthen slots on both sides alike. The old frame's reports
+have their entries reserved (see Monitor and reports), so the frame report
+is pushed on time even while ``m_axis_rpt`` is stalled, and the swap never
+waits for the consumer.
+
+Output
+------
+
+The output unit (``dismon_output``) has the same structure for both
+streams, a port register with a FIFO behind it. The disparity side holds
+``DISP_DEPTH`` words, the port register and ``DISP_DEPTH - 1`` FIFO
+entries. The sequencer starts with ``DISP_DEPTH`` credits. A slot that
+runs a map word through the lanes takes one, and ``disp_pop`` returns it
+after the word has left the port. Words in the output plus words in flight
+never exceed ``DISP_DEPTH``, so ``res_push`` is never refused and the
+post-lane pipeline never stalls.
+
+A word pushed while the FIFO is empty and the port register is empty or
+transferring goes straight into the port register. With
+``m_axis_disp_tready`` high every word therefore takes this bypass, and a
+word on the result bus after edge 12 is on the port with
+``m_axis_disp_tvalid`` at edge 13. After a stall the FIFO drains at one
+word a cycle while words come one a slot, so it is empty within a few
+cycles of ``tready`` rising, and from then on the latency is 13 again.
+
+The credit count follows from how long a word holds its credit. The last
+candidate group of a slot reaches the lanes at the end of the slot, about
+``G`` cycles after the slot start. Thirteen cycles later the word is in the
+port register, and with ``tready`` high it leaves at the next edge, so the
+word holds its credit for about ``G + 14`` cycles. A slot every ``G``
+cycles needs ``ceil((G + 14) / G)`` credits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - ``G``
+     - Credit held (cycles)
+     - Credits needed
+     - ``DISP_DEPTH``
+   * - 16
+     - 8
+     - 22
+     - 3
+     - 4
+   * - 32
+     - 4
+     - 18
+     - 5
+     - 5
+
+``disp_pop`` is registered, so the sequencer gets a credit back one cycle
+after the transfer, ``G + 15`` cycles after the slot start. At 16 lanes
+that is 23 cycles, still within the 24 that three credits cover, so at full
+rate with ``tready`` high only three of the four credits are in use and no
+slot waits for one. At 32 lanes 19 cycles need five credits, which cover 20 cycles.
+With four, the block would start only 4 slots in 19 cycles (about
+224 Mpixel/s against 265.6), so a 32-lane build must set ``DISP_DEPTH`` to
+5.
+
+The report side holds ``RPT_DEPTH = 4`` words in the same way, with the
+same bypass, and its reservations are described under Monitor and reports.
+Every port output comes straight from a flop.
+
 Memories
 ========
 
@@ -254,25 +604,70 @@ Memories
      - 8.36 x 42.0
      - histogram banks, two 16-bit bins a word
 
-A line SRAM word holds the same 8 columns of two lines. For the slot of
-column ``c`` a front end reads word ``c / 8`` from each of its SRAMs, takes
-the six older rows of column ``c`` from the read data, and at the slot of
-the last column of a word (or the line's last pixel, for a partly filled
-word) writes back the lines shifted down by one, the new line going into
-the first SRAM. The kit's model drives X on its read data unless the cycle
-before was a read, so read data is captured in the cycle after the read
-and nothing reads it later. The kit's models also OR each write into the
-old word, so the wrappers simulate with the project's own model of each
-macro (``models/``), whose writes replace the word.
+The kit's models drive X on their read data unless the cycle before was a
+read, and OR each write into the old word. The wrappers therefore simulate
+with the project's own model of each macro (``models/``), whose writes
+replace the word and whose read data is X in every cycle that does not
+follow a read. The RTL uses read data only in the cycle right after the
+read.
 
-Histogram bins are indexed by ``disp + 256``; word ``b / 2`` holds bins
-``b`` (bits [15:0], even) and ``b + 1`` (bits [31:16]). A valid word
-increments its bin by read, add and write within one slot. At the end of a
-map line the banks swap. The scan reads all 256 words of the closed bank,
-accumulates counts, finds both percentiles and writes zero back to every
-word that held a count. It finishes within the next map line, which is at
-least 128 slots (1024 cycles) long. After reset both banks are cleared
-before ``s_axis_tready`` first rises.
+Line SRAMs
+----------
+
+A line SRAM word holds the same 8 columns of two lines. Column ``c`` is in
+word ``c / 8`` (``c[10:3]``), in byte ``p = c mod 8`` of each half, so a
+1920-pixel line fills 240 of the 256 words. While input line ``n`` streams
+in, the three SRAMs of a front end hold the six lines before it, and each
+word that is completed is written back with its lines moved down by one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Read, bits [127:64]
+     - Read, bits [63:0]
+     - Written, bits [127:64]
+     - Written, bits [63:0]
+   * - ``lines01``
+     - ``n - 1``
+     - ``n - 2``
+     - ``n``
+     - ``n - 1``
+   * - ``lines23``
+     - ``n - 3``
+     - ``n - 4``
+     - ``n - 2``
+     - ``n - 3``
+   * - ``lines45``
+     - ``n - 5``
+     - ``n - 6``
+     - ``n - 4``
+     - ``n - 5``
+
+Line ``n - 6`` is dropped. Pixel ``p`` of a half sits at bits
+``[8p + 7 : 8p]`` of that half. Line ``n`` is gathered in a 64-bit line
+word in flops and written at the slot of column ``c mod 8 = 7``.
+
+A line whose width is not a multiple of 8 ends in a partly filled word,
+and no slot at position 7 comes for it. That word is written at the slot
+of the line's last pixel (``tlast``) instead. Its bytes past the last
+column hold leftovers, which are never read, because every line of a
+frame has the same width and the window takes only columns of the line.
+
+The line SRAMs need no clearing, neither after reset nor at a start of
+frame. Every line writes every word from 0 to ``(W - 1) / 8``, so after
+the first six lines of a frame the three SRAMs hold only rows of that
+frame. Rows of an earlier frame, or X after reset, reach only the census
+words of input lines 0 to 5, and those lines make no map line.
+
+Histogram banks
+---------------
+
+Bins are indexed by ``disp + 256``, which is ``disp`` with its sign bit
+inverted. Word ``b / 2`` of a bank holds bin ``b`` (even) in bits [15:0]
+and bin ``b + 1`` in bits [31:16]. A bin counts at most 1920 words, so 16
+bits are ample. The increment, the scan and the clear after reset are
+described under Histogram.
 
 Clocks, resets and clock gating
 ===============================
