@@ -82,10 +82,14 @@ module dismon_census (
     end
   end
 
-  // new line, gathered over the eight slots of a word
+  // New line, gathered over the eight slots of a word. Each byte has its own enable
+  // because a variable part-select write reaches the mutation tools as a shift that
+  // Verilator evaluates wrongly.
   always_ff @(posedge clk) begin
-    if (phase1 && pixel_held) begin
-      line_word[8 * position +: 8] <= luma_held;
+    for (int p = 0; p < 8; p++) begin
+      if (phase1 && pixel_held && position == 3'(p)) begin
+        line_word[8 * p +: 8] <= luma_held;
+      end
     end
   end
 
