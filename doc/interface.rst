@@ -256,11 +256,41 @@ Frame report (``tlast = 1``):
 The frame number is 0 for the first frame after reset and counts frame
 reports.
 
+Latency and throughput
+======================
+
+With both outputs ready, the map word of map line ``k``, column ``x`` is in
+the port register with ``m_axis_disp_tvalid`` high exactly ``P = 22``
+cycles after the edge that accepted the beat of input line ``k + 6``,
+column ``x + K`` of the same frame, with ``K = 67``, for every ``x`` with
+``x + K <= W - 1``. Of these 22 cycles, 9 lie between the acceptance and
+the edge at which the window presents the pixel's last group to the lanes,
+so the block's latency as the requirements count it is ``22 - 9 = 13``.
+The rule holds whatever the gaps in ``s_axis_tvalid``, because a beat's
+slot always starts two cycles after its acceptance. ``s_axis_tready`` is
+raised only when a slot can start at that time.
+
+With ``s_axis_tvalid`` held high, pixel beats are accepted one every 8
+cycles (``G``) with no bubble across lines and frames, which is
+132.8 Mpixel/s at 1.0625 GHz. Configuration beats and dropped pixel beats
+are accepted one every 4 cycles.
+
 Reset
 =====
 
-``rst_n`` must be held low for at least 16 cycles. While it is low, and
-until the histogram banks are cleared after it rises, ``s_axis_tready`` is
-low, and ``m_axis_disp_tvalid`` and ``m_axis_rpt_tvalid`` are low from the
-first cycle after ``rst_n`` is sampled low. After reset no frame is open,
-the configuration is at its reset values and the frame number is 0.
+``rst_n`` must be held low for at least 16 cycles. ``s_axis_tready``,
+``m_axis_disp_tvalid`` and ``m_axis_rpt_tvalid`` are low from the first
+cycle after ``rst_n`` is sampled low. ``s_axis_tready`` stays low until
+the histogram banks are cleared, and it is first high after the 258th edge
+following the edge that samples ``rst_n`` high. After reset no frame is
+open, the configuration is at its reset values and the frame number is 0.
+A beat offered in the first cycle after reset therefore waits for
+``tready``, and a pixel beat is dropped unless it starts a frame.
+
+Both ``tready`` on the input and the two output ``tvalid`` flops take
+``rst_n`` or ``s_axis_tvalid`` through one gate before their register,
+which the plan's rule of no logic between a pin and its register does not
+allow. The input's ``tready`` needs ``s_axis_tvalid`` to keep a fixed
+latency from acceptance, and the output ``tvalid`` needs ``rst_n`` to be
+low in the first cycle of reset, before a reset copy can act. Both paths
+are timed against the port budgets like any other input path.

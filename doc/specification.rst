@@ -33,7 +33,7 @@ Parameters
    * - ``DISP_DEPTH``
      - 4
      - disparity words that the output can hold (FIFO plus port register)
-       and disparity credits, 5 at 32 lanes (see Output)
+       and disparity credits, 6 at 32 lanes (see Output)
    * - ``RPT_DEPTH``
      - 4
      - report words that the output can hold
@@ -291,7 +291,60 @@ pixel's map word is in the port register with ``m_axis_disp_tvalid`` high
 (cycle 13). The port-level form of this figure is in the interface
 specification.
 
-(stage chart to be filled from the RTL)
+At 16 lanes the pipeline is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 0
+     - the window presents the pixel's last group (phase ``G - 1`` begins)
+   * - 1
+     - lane: XOR, four 12-bit population counts, range mask
+   * - 2
+     - lane: sum of the four counts, or 63
+   * - 3
+     - group A: best and index of each four lanes, minima inside each four
+   * - 4
+     - group B: best and index over the fours, prefix and suffix minima over
+       all lanes
+   * - 5
+     - group C: costs beside the group winner, best outside its neighbours,
+       best over lanes 1 to ``LANES - 1``, first and last cost, rank
+   * - 6
+     - running merge (the one-cycle loop)
+   * - 7
+     - refinement terms ``|N|``, sign of ``N``, ``D``, end flag, ``(16 - u)
+       second`` and ``16 best``
+   * - 8
+     - quarter-pixel step (``8 |N|`` against ``D`` and ``3 D``), uniqueness
+       compare
+   * - 9
+     - map word or ``0xFC00``, valid bit
+   * - 10, 11
+     - spare, for balancing and clone pipelining
+   * - 12
+     - result bus register (``res_push``, ``res_data`` and tags)
+   * - 13
+     - port register in the output unit, ``m_axis_disp_tvalid`` high
+
+The group stage takes three edges instead of the plan's two, and the
+popcount is split into four 12-bit quarters instead of two halves. Both
+changes balance the stages for 941 ps, and they move the merge to edge 6.
+Every stage after the merge runs once per slot, but it is pipelined every
+cycle so that the latency does not depend on the slot phase.
+
+A pixel beat accepted at edge ``A`` is in the beat register after
+``A + 1``, and its slot starts at ``A + 2``. The census words of the slot
+reach the window after phase 3, and the left word whose last group is
+presented at edge 0 belongs to the left centre ``K = 67`` columns behind the
+accepted right pixel. Edge 0 is ``A + 9``, so at the ports the map word of
+column ``x`` is in the port register ``P = 22`` cycles after the edge that
+accepted the beat of column ``x + 67`` of the same input line. At 32 lanes
+the census words reach the window one slot later, which gives ``K = 68``
+and ``P = 18``. The interface specification gives the rule that the
+testbench measures.
 
 Histogram
 ---------
@@ -549,9 +602,9 @@ cycles of ``tready`` rising, and from then on the latency is 13 again.
 The credit count follows from how long a word holds its credit. The last
 candidate group of a slot reaches the lanes at the end of the slot, about
 ``G`` cycles after the slot start. Thirteen cycles later the word is in the
-port register, and with ``tready`` high it leaves at the next edge, so the
-word holds its credit for about ``G + 14`` cycles. A slot every ``G``
-cycles needs ``ceil((G + 14) / G)`` credits:
+port register, and with ``tready`` high it leaves at the next edge. A slot
+every ``G`` cycles needs as many credits as slots start while one credit is
+held:
 
 .. list-table::
    :header-rows: 1
@@ -563,23 +616,24 @@ cycles needs ``ceil((G + 14) / G)`` credits:
      - ``DISP_DEPTH``
    * - 16
      - 8
-     - 22
+     - 23
      - 3
      - 4
    * - 32
      - 4
-     - 18
-     - 5
-     - 5
+     - 22
+     - 6
+     - 6
 
-``disp_pop`` is registered, so the sequencer gets a credit back one cycle
-after the transfer, ``G + 15`` cycles after the slot start. At 16 lanes
-that is 23 cycles, still within the 24 that three credits cover, so at full
-rate with ``tready`` high only three of the four credits are in use and no
-slot waits for one. At 32 lanes 19 cycles need five credits, which cover 20 cycles.
-With four, the block would start only 4 slots in 19 cycles (about
-224 Mpixel/s against 265.6), so a 32-lane build must set ``DISP_DEPTH`` to
-5.
+The slot starts two cycles after its beat is accepted, edge 0 is seven
+cycles later at 16 lanes, and the word leaves the port at edge 14. The
+registered ``disp_pop`` returns the credit one cycle after that, so a credit
+is held for ``G + 15`` cycles (23 at 16 lanes), and three credits cover 24.
+At 32 lanes the census words reach the window a slot later, so the credit
+is held 22 cycles and six credits are needed. ``dismon`` sets
+``DISP_DEPTH = 1 + ceil(18 / G)`` (4 at 16 lanes, 6 at 32), one more than
+the plan's review asked at 32 lanes, and a 32-lane simulation reached
+265.6 Mpixel/s with it.
 
 The report side holds ``RPT_DEPTH = 4`` words in the same way, with the
 same bypass, and its reservations are described under Monitor and reports.

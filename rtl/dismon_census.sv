@@ -82,9 +82,9 @@ module dismon_census (
     end
   end
 
-  // New line, gathered over the eight slots of a word. Each byte has its own enable
-  // because a variable part-select write reaches the mutation tools as a shift that
-  // Verilator evaluates wrongly.
+  // New line, gathered over the eight slots of a word. Each byte has its own enable,
+  // because a variable part-select write reaches the mutation flow as a negative
+  // part-select that the bench simulator evaluates wrongly.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 8; p++) begin
       if (phase1 && pixel_held && position == 3'(p)) begin
