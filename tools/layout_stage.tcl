@@ -1,0 +1,11 @@
+# laypnr hook: the checks by which each layout stage ends, then the stage's own script
+
+set stage_script $::env(STAGE_SCRIPT)
+set stage [file rootname [file tail $stage_script]]
+check_run [dict get {
+  floorplan {clocked timed}
+  pdn {clocked timed power_grid}
+  scan {clocked timed}
+  place {clocked timed power_grid placement}
+} $stage]
+source $stage_script
