@@ -28,6 +28,22 @@ module dismon_monitor (
   output logic        frame_pending
 );
 
+  // Local copies of the configuration and frame width. The configuration sits at the
+  // west edge and the monitor at the east edge, so these wires get a cycle of their own.
+  // They change only between frames, long before the next map line reaches the monitor.
+
+  logic [10:0] frame_width_local;
+  logic [10:0] edge_width_local;
+  logic [9:0]  parallax_local;
+  logic [9:0]  divergence_local;
+
+  always_ff @(posedge clk) begin
+    frame_width_local <= frame_width;
+    edge_width_local <= edge_width;
+    parallax_local <= parallax_limit;
+    divergence_local <= divergence_limit;
+  end
+
   // edge zones
 
   logic signed [11:0] right_zone;
@@ -38,10 +54,10 @@ module dismon_monitor (
   logic [10:0]        line_edge_count;
 
   always_ff @(posedge clk) begin
-    right_zone <= $signed({1'b0, frame_width}) - $signed({1'b0, edge_width});
+    right_zone <= $signed({1'b0, frame_width_local}) - $signed({1'b0, edge_width_local});
   end
 
-  assign in_zone = (res_column < edge_width) || ($signed({1'b0, res_column}) >= right_zone);
+  assign in_zone = (res_column < edge_width_local) || ($signed({1'b0, res_column}) >= right_zone);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -99,11 +115,11 @@ module dismon_monitor (
       test_edge_count <= line_edge_count;
       test_spread <= $signed({line_far[8], line_far}) - $signed({line_near[8], line_near});
       test_edge <= !line_empty && (line_edge_count != '0);
-      test_divergence <= !line_empty && ($signed({line_far[8], line_far}) > $signed(divergence_limit));
+      test_divergence <= !line_empty && ($signed({line_far[8], line_far}) > $signed(divergence_local));
     end
   end
 
-  assign depth_budget = !test_empty && ($signed({test_spread[9], test_spread}) > $signed({1'b0, parallax_limit}));
+  assign depth_budget = !test_empty && ($signed({test_spread[9], test_spread}) > $signed({1'b0, parallax_local}));
   assign line_flagged = test_edge || test_divergence || depth_budget;
 
   // frame state
