@@ -34,6 +34,7 @@ set south_pin_span 24.0
 
 # placement guidance, by the first part of instance names
 set lane_pattern {^lanes\\?\[(\d+)\\?\]}
+set lane_total 32
 set lane_density 0.45
 set west_units {input_unit configuration}
 set east_units {output_unit monitor}

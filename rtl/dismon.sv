@@ -4,7 +4,7 @@
 // 128 right words in G cycles, the group stage and winner turn the costs into a map word on
 // m_axis_disp, and the histogram and monitor send line and frame reports on m_axis_rpt.
 module dismon #(
-  parameter int LANES = 16
+  parameter int LANES = 32
 ) (
   input  logic        clk,
   input  logic        rst_n,

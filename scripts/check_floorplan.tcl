@@ -153,7 +153,7 @@ set lane_count [dict size $lanes]
 set folded {}
 for {set k 0} {$k < $lane_count / 2} {incr k} { lappend folded $k [expr {$lane_count - 1 - $k}] }
 set centres [lmap lane $folded { expr {[tcl::mathop::+ {*}[dict get $lanes $lane]] / [llength [dict get $lanes $lane]]} }]
-if {$lane_count != 16 || $centres ne [lsort -real $centres]} {
+if {$lane_count != $lane_total || $centres ne [lsort -real $centres]} {
   fail "lanes ($lane_count) are not west to east in the order $folded"
 } else {
   pass "lanes in the order $folded"

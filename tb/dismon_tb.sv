@@ -6,8 +6,8 @@ module dismon_tb;
 
   // Latency rule at the ports: map word (line k, column x) reaches the port register P cycles after
   // input beat (line k + 6, column x + K) of the same frame is accepted, which is 13 cycles of latency.
-  localparam int K = 67;
-  localparam int P = 22;
+  localparam int K = 68;
+  localparam int P = 18;
   localparam int LATENCY = 13;
 
   localparam int RESET_CYCLES = 16;
