@@ -1,0 +1,60 @@
+====
+Runs
+====
+
+Each row is one flow run that decided something. Timing is at the SS corner
+(0.63 V, 100 C) with 5% OCV and the 28 ps setup uncertainty of the
+constraints. Until the clock tree is built, clocks are ideal and parasitics
+are estimated from placement, so those figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - LANES
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Std-cell area (um2)
+     - Cells
+     - Record
+   * - r01
+     - d5e8db8
+     - 16
+     - global placement
+     - +10.3
+     - 0
+     - +3.1
+     - not routed
+     - not routed
+     - 6,459
+     - 31,828
+     - `r01 <r01-trial-16-lanes.rst>`_
+   * - r02a
+     - f5ba4a3 without b7b598e
+     - 32
+     - global placement
+     - -126.5
+     - -358.2
+     - -2.4
+     - not routed
+     - not routed
+     - 7,467
+     - 38,305
+     - `r02 <r02-lanes-32.rst>`_
+   * - r02
+     - f5ba4a3
+     - 32
+     - global placement
+     - +20.1
+     - 0
+     - -5.3
+     - not routed
+     - not routed
+     - 7,500
+     - 38,485
+     - `r02 <r02-lanes-32.rst>`_
