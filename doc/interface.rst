@@ -260,19 +260,19 @@ Latency and throughput
 ======================
 
 With both outputs ready, the map word of map line ``k``, column ``x`` is in
-the port register with ``m_axis_disp_tvalid`` high exactly ``P = 22``
+the port register with ``m_axis_disp_tvalid`` high exactly ``P = 18``
 cycles after the edge that accepted the beat of input line ``k + 6``,
-column ``x + K`` of the same frame, with ``K = 67``, for every ``x`` with
-``x + K <= W - 1``. Of these 22 cycles, 9 lie between the acceptance and
+column ``x + K`` of the same frame, with ``K = 68``, for every ``x`` with
+``x + K <= W - 1``. Of these 18 cycles, 5 lie between the acceptance and
 the edge at which the window presents the pixel's last group to the lanes,
-so the block's latency as the requirements count it is ``22 - 9 = 13``.
+so the block's latency as the requirements count it is ``18 - 5 = 13``.
 The rule holds whatever the gaps in ``s_axis_tvalid``, because a beat's
 slot always starts two cycles after its acceptance. ``s_axis_tready`` is
 raised only when a slot can start at that time.
 
-With ``s_axis_tvalid`` held high, pixel beats are accepted one every 8
+With ``s_axis_tvalid`` held high, pixel beats are accepted one every 4
 cycles (``G``) with no bubble across lines and frames, which is
-132.8 Mpixel/s at 1.0625 GHz. Configuration beats and dropped pixel beats
+265.6 Mpixel/s at 1.0625 GHz. Configuration beats and dropped pixel beats
 are accepted one every 4 cycles.
 
 Reset

@@ -25,18 +25,26 @@ Parameters
      - Value
      - Meaning
    * - ``LANES``
-     - 16
+     - 32
      - cost lanes; 16 or 32 are supported because ``LANES`` must divide 128
    * - ``G``
-     - 128 / ``LANES`` = 8
+     - 128 / ``LANES`` = 4
      - cycles per slot (one pixel pair per slot)
    * - ``DISP_DEPTH``
-     - 4
+     - 1 + ceil(18 / ``G``) = 6
      - disparity words that the output can hold (FIFO plus port register)
-       and disparity credits, 6 at 32 lanes (see Output)
+       and disparity credits, 4 at 16 lanes (see Output)
    * - ``RPT_DEPTH``
      - 4
      - report words that the output can hold
+
+``LANES`` was set from the trial synthesis. At 941 ps the placed block held
+31,828 standard cells at 16 lanes and 38,305 at 32 lanes, so 32 lanes comes
+nearer the requirements' estimate of 48,000 placed cells. The planned size is
+corrected to about 40,000 placed cells at 32 lanes, the clock tree and hold
+repair included, and the figure of the routed block replaces it. At 32 lanes
+the block carries 265.6 Mpixel/s, twice the 132.8 Mpixel/s of the 16-lane
+plan, because the lane count was chosen for size and not for speed.
 
 Algorithm
 =========
@@ -291,7 +299,7 @@ pixel's map word is in the port register with ``m_axis_disp_tvalid`` high
 (cycle 13). The port-level form of this figure is in the interface
 specification.
 
-At 16 lanes the pipeline is:
+The pipeline is the same at 16 and 32 lanes:
 
 .. list-table::
    :header-rows: 1
@@ -336,15 +344,15 @@ Every stage after the merge runs once per slot, but it is pipelined every
 cycle so that the latency does not depend on the slot phase.
 
 A pixel beat accepted at edge ``A`` is in the beat register after
-``A + 1``, and its slot starts at ``A + 2``. The census words of the slot
-reach the window after phase 3, and the left word whose last group is
-presented at edge 0 belongs to the left centre ``K = 67`` columns behind the
-accepted right pixel. Edge 0 is ``A + 9``, so at the ports the map word of
-column ``x`` is in the port register ``P = 22`` cycles after the edge that
-accepted the beat of column ``x + 67`` of the same input line. At 32 lanes
-the census words reach the window one slot later, which gives ``K = 68``
-and ``P = 18``. The interface specification gives the rule that the
-testbench measures.
+``A + 1``, and its slot starts at ``A + 2``. At 32 lanes the census words of
+a slot reach the window in the next slot, so the left word whose last group
+is presented at edge 0 belongs to the left centre ``K = 68`` columns behind
+the accepted right pixel, and edge 0 is ``A + 5``, the last phase of the
+beat's slot. At the ports the map word of column ``x`` is therefore in the
+port register ``P = 18`` cycles after the edge that accepted the beat of
+column ``x + 68`` of the same input line. At 16 lanes the same reasoning
+gives ``K = 67`` and ``P = 22``. The interface specification gives the rule
+that the testbench measures.
 
 Histogram
 ---------
