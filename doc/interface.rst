@@ -256,6 +256,40 @@ Frame report (``tlast = 1``):
 The frame number is 0 for the first frame after reset and counts frame
 reports.
 
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - configuration beat while a frame is open (between lines or inside a
+       line)
+     - the frame closes at that beat, its frame report follows its last
+       line report, and its remaining pixel beats are dropped until the next
+       start of frame
+   * - start of frame inside a line
+     - the open frame closes there; the cut line's map words and report are
+       unspecified, and the block recovers from the new frame
+   * - pixel beat after a packet or after reset, without start of frame
+     - accepted and dropped, and a partial packet before it is dropped too
+   * - two packets in one blanking
+     - the second replaces the first as the pending set
+   * - a frame-closing beat while the previous frame's report is still to be
+       written
+     - the beat waits (``s_axis_tready`` low) until that report is written,
+       so the two frame reports keep their order
+   * - both outputs stalled
+     - each stream keeps its own order and loses nothing. The disparity
+       output holds 6 words and the report output 4, and the input stops
+       when either is full or its entries are reserved. The order between
+       the two streams is free: a line report can leave before or after the
+       last words of its map line
+   * - ``rst_n`` low in the same cycle as a transfer on any port
+     - the reset wins; a beat accepted in that cycle is lost, and the words
+       still held in the outputs are discarded
+
 Latency and throughput
 ======================
 
