@@ -767,6 +767,124 @@ Every enable comes straight from a flop next to its gate. The enables are
 forced on during reset, so that every gated register sees clock edges
 while it is reset. ``scan_en`` drives the test enable of every gate.
 
+Floorplan
+=========
+
+The outline is sized from the synthesized netlist. The core holds the
+standard-cell area with 12% added for scan and repair, plus the eight
+macros, at the starting utilization of 54%, with an aspect ratio of 1.6.
+It is rounded up to whole rows and sites and sits 1.08 um inside the die.
+At 32 lanes this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 221.02 x 139.05 um
+   * - core
+     - 218.86 x 136.89 um
+   * - standard-cell area at synthesis
+     - 6,105 um2
+   * - macro area
+     - 9,129 um2
+   * - utilization after placement
+     - 55.8%
+
+The macros form one row along the north core edge, flush with it, so that
+no row above a macro is too short for a tap. From the west come the left
+eye's three line SRAMs and then the right eye's three, each in R0 with its
+pins on the west side facing its own channel of 8 um, and the two histogram
+SRAMs sit at the east end, also with an 8 um channel west of each. The
+channels hold no rows, and a 1.35 um halo below the row keeps cells off the
+macros' south edges. Row pieces shorter than 14 um are dropped because
+they could not carry a tap. Taps stand every 25 um, within the kit's 30 um.
+
+The logic fills the band south of the macro row and the area east of the
+line SRAMs, in data-flow order from west to east. Placement regions hold
+each unit near its data:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Units
+     - Place
+   * - input
+     - input, configuration
+     - west edge, beside the ``s_axis`` pins
+   * - left, right
+     - the two census front ends
+     - strips directly below their own three SRAMs
+   * - lanes
+     - 32 lanes, west to east in the order 0, 31, 1, 30 ... 15, 16
+     - middle of the south band
+   * - histogram
+     - histogram
+     - strip below its SRAMs
+   * - output
+     - output, monitor
+     - east edge, beside the ``m_axis`` pins
+   * - root gates
+     - the four root clock gates and their enable flops
+     - 12 x 4.3 um at the clock pin
+
+The lane order folds the ring so that lane ``j`` and its neighbour
+``j + 1`` (and lane 31 and lane 0) are at most two lane pitches apart, and
+only two ring links cross any vertical cut of the array. The window and the
+group stage have no region and settle between the lanes and the front ends.
+
+Pins: ``s_axis_*`` on the west edge and both ``m_axis_*`` streams on the
+east edge, all below the macro row on M4. ``clk``, ``rst_n``, ``scan_en``,
+``scan_in`` and ``scan_out`` sit within 12 um of the middle of the south
+edge on M5.
+
+Signals route on M2 to M7. M8 and M9 carry only power.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - rails on every row
+     - 0.018
+     - 0.54 (row pitch)
+   * - M5
+     - vertical straps
+     - 0.12
+     - 5.4
+   * - M6
+     - horizontal straps
+     - 0.288
+     - 5.4
+   * - M7
+     - vertical straps
+     - 0.544
+     - 10.8
+   * - M8
+     - horizontal straps
+     - 1.6
+     - 21.6
+   * - M9
+     - vertical straps, the block's supply pins
+     - 1.6
+     - 21.6
+
+The vias between M6 and M7 use a cut pitch of 0.34 x 0.08 um and those
+between M8 and M9 0.114 um, because the grid generator's default arrays break
+the kit's via spacing rules there. Each SRAM has its own M5 straps (0.12 um
+on a 2.7 um pitch) over its M4 supply pins, joined to the core grid's M6.
+The static drop limit is 3% per rail with 2.5 mW in each line SRAM and
+1 mW in each histogram SRAM. The block is a leaf of the SoC, so the
+integrator must keep the drop above it within the SoC's own share.
+
 Scan
 ====
 
