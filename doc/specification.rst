@@ -299,6 +299,36 @@ pixel's map word is in the port register with ``m_axis_disp_tvalid`` high
 (cycle 13). The port-level form of this figure is in the interface
 specification.
 
+The groups of a pixel reach the winner in candidate order, one a cycle
+during its slot, so a later group can border the running winner only across
+its own first lane. The running merge keeps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Meaning
+   * - best cost, index and rank
+     - the running winner under the tie rule
+   * - minus cost
+     - cost of the candidate below the winner (63 when there is none)
+   * - plus cost
+     - cost of the candidate above the winner, pending while the winner is a
+       group's last lane and filled from the next group's first cost
+   * - second
+     - least cost outside the winner and its two neighbours
+   * - last cost
+     - the previous group's last cost, which becomes the minus cost when the
+       next group's first lane wins
+
+When a group's best beats the running best, the new second is the lesser of
+the old best, the old second and the group's best outside its own winner's
+neighbours, with the previous group's last cost left out when the new
+winner is the group's first lane. When the running winner is the previous
+group's last lane, the group's best over lanes 1 to ``LANES - 1`` joins the
+second, because the group's lane 0 is then the winner's neighbour (review
+case R3). The merge is one cycle, the one loop of the pipeline.
+
 The pipeline is the same at 16 and 32 lanes:
 
 .. list-table::
@@ -741,6 +771,23 @@ no clock-domain crossing.
 distributed through replicated registers. The minimum reset length is 16
 cycles. Only control flops are reset; data flops are not, and every path
 that they feed is qualified by a valid bit that is reset.
+
+The pin register drives ten reset copies, one for each unit, so the reset
+reaches every unit two edges after ``rst_n`` is sampled low. The output
+unit's port registers also take ``rst_n`` through one gate, so that both
+output ``tvalid`` flops are low from the first cycle of reset. Reset clears
+the input's frame, line, packet and beat state, the sequencer's slot timer,
+credits, pad counter and gate enables, the configuration sets (to their
+reset values), the histogram's scan and increment state, the monitor's
+counts, frame number and pending frame, and both output FIFOs. The census,
+lane, group and winner pipelines are cleared or flushed: their gates are
+forced on during reset and no slot starts, so invalid tags shift through
+the stages that have no reset of their own (the winner's tag delay, the
+window's phase registers). The histogram then clears both
+banks in 256 cycles, and ``s_axis_tready`` first rises after the 258th edge
+that samples ``rst_n`` high. The minimum length of 16 cycles covers the two
+edges of the reset copies and the 13 edges of the winner pipeline, whose
+gate is forced on during reset, so no word in flight survives a reset.
 
 Four root clock gates (``dismon_clock_gate``) sit next to the clock entry:
 
