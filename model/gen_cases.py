@@ -374,6 +374,8 @@ def case_merge(rng):
             if taken == 2:
                 break
         require(taken == 2, f"merge: no scene with flips found at u = {uniqueness}")
+
+    ratio_frames(stimulus, rng)
     stimulus.packet(Config())
 
     print(f"  merge: winner on lane {LANES - 1} with second best on the next group's lane 1, per k = 1..{GROUPS - 1}:",
@@ -383,6 +385,101 @@ def case_merge(rng):
     require(np.all(totals >= 2), "merge: a group edge lacks its pattern")
     require(all(n >= 1 for n in flips.values()) and sum(flips.values()) >= 6, "merge: too few uniqueness flips")
     return stimulus
+
+
+# Uniqueness terms. The winner rejects a pixel when u * second > 16 * (second - best), a
+# 10-bit product against a 6-bit gap shifted by four. Textures keep the second below about
+# 30, so the product's top bits are set only at u = 15 with a noisy left eye, and seconds
+# near 40 need dark dots on a flat ground, whose census words are nearly all ones against
+# zeros everywhere else.
+
+TERM_BITS = {"product": 10, "gap": 6}
+NEIGHBOURS = [(dy, dx) for dy in range(-3, 4) for dx in range(-3, 4) if (dy, dx) != (0, 0)]
+
+# (scene, u, darkened neighbours per dot row at most)
+RATIO_PLAN = [("texture", 15, 0), ("texture", 15, 0), ("dots", 15, 1), ("dots", 13, 6)]
+
+
+def dot_scene(rng, height, width, spread, ground=100, dark=40):
+    """Two dark columns on a flat ground, shifted by d in the left eye, where each row darkens up
+    to spread random neighbours of each left dot so that best and second vary."""
+    d = int(rng.integers(-20, 21))
+    columns = np.array([70, 200])
+    left = np.full((height, width), ground, dtype=np.uint8)
+    right = left.copy()
+    right[:, columns] = dark
+    left[:, columns - d] = dark
+    for y in range(3, height - 3):
+        for x in columns - d:
+            for j in rng.choice(len(NEIGHBOURS), size=int(rng.integers(0, spread + 1)), replace=False):
+                dy, dx = NEIGHBOURS[j]
+                left[y + dy, x + dx] = dark
+    return left, right
+
+
+def ratio_terms(left, right, uniqueness):
+    """u, best and second of every valid centre of a frame."""
+    best, second = [], []
+    for k in range(len(left) - 6):
+        cost = model.costs(model.census(left[k:k + 7]), model.census(right[k:k + 7]))
+        _, line_best, line_second, _, _ = model.decide(cost, uniqueness)
+        inside = line_best < model.OUT_OF_RANGE
+        best.append(line_best[inside])
+        second.append(line_second[inside])
+    return uniqueness, np.concatenate(best), np.concatenate(second)
+
+
+def ratio_faults(terms):
+    """Valid bits that change when one bit of the product or of the gap is stuck, per fault."""
+    flips = {}
+    for uniqueness, best, second in terms:
+        product = uniqueness * second
+        gap = second - best
+        rejected = product > 16 * gap
+        for name, bits in TERM_BITS.items():
+            for bit in range(bits):
+                for value in (0, 1):
+                    mask = 1 << bit
+                    if name == "product":
+                        wrong = (product | mask if value else product & ~mask) > 16 * gap
+                    else:
+                        wrong = product > 16 * (gap | mask if value else gap & ~mask)
+                    key = (name, bit, value)
+                    flips[key] = flips.get(key, 0) + int((wrong != rejected).sum())
+    return flips
+
+
+def ratio_frames(stimulus, rng):
+    for _ in range(50):
+        frames = []
+        for kind, uniqueness, spread in RATIO_PLAN:
+            if kind == "texture":
+                d = int(rng.integers(-20, 21))
+                left, right, shift = scene(rng, 8, 256, [(0, 256, d)], blur=(1,), noise=[(0, 256, 5.0)])
+            else:
+                left, right = dot_scene(rng, 10, 256, spread)
+                shift = None
+            frames.append((uniqueness, left, right, shift))
+        terms = [ratio_terms(left, right, uniqueness) for uniqueness, left, right, _ in frames]
+        flips = ratio_faults(terms)
+        if min(flips.values()) >= 2 and flips[("product", 8, 0)] >= 8:
+            break
+    else:
+        raise CaseError("merge: no draw flips a valid bit for every stuck bit of the uniqueness terms")
+
+    active = None
+    for uniqueness, left, right, shift in frames:
+        if uniqueness != active:
+            stimulus.packet(Config(uniqueness=uniqueness))
+            active = uniqueness
+        stimulus.frame(left, right, shift)
+
+    products = sorted({uniqueness * s for uniqueness, _, second in terms for s in second.tolist()
+                       if (uniqueness * s) & 256})
+    print(f"  merge: products u * second with bit 8 set: {products}")
+    for name, bits in TERM_BITS.items():
+        print(f"  merge: valid bit flips with one {name} bit stuck at 0 / 1, from bit 0:",
+              " ".join(f"{flips[(name, b, 0)]}/{flips[(name, b, 1)]}" for b in range(bits)))
 
 
 def case_widths(rng):
@@ -413,18 +510,27 @@ def case_reset(rng):
     return stimulus, reset_index
 
 
+# A left ramp against a black right eye costs the same at every candidate, so u = 1 rejects
+# every pixel. The limits would flag a line that was tested with percentiles of 0, or with
+# those of the flagged line before it.
+EMPTY_CONFIG = Config(uniqueness=1, divergence_limit=-20, parallax_limit=0)
+
+
 def case_empty(rng):
     width = 128
     stimulus = Stimulus()
-    stimulus.packet(Config(uniqueness=1))
     column = np.arange(width, dtype=np.uint8)
     left = np.tile(column, (8, 1))
     right = np.zeros((8, width), dtype=np.uint8)
+    stimulus.packet(EMPTY_CONFIG)
     stimulus.frame(left, right)
 
     stimulus.packet(Config(uniqueness=4, divergence_limit=20, parallax_limit=60))
     planes = [(0, 30, 2), (30, 60, -10), (60, 90, 12), (90, 128, -3)]
     stimulus.frame(*scene(rng, 8, width, planes))
+
+    stimulus.packet(EMPTY_CONFIG)
+    stimulus.frame(left, right)
     stimulus.packet(Config())
     return stimulus
 
@@ -462,10 +568,14 @@ def check_bars(stimulus, disp, rpt):
 
 def check_empty(stimulus, disp, rpt):
     reports = line_results(rpt)
-    first = reports[:3]
-    require(all(line["empty"] and not (line["edge"] or line["divergence"] or line["budget"]) for line in first[:2]),
-            "empty: a line of the first frame is not empty or has a flag")
-    require(first[2]["last"] and first[2]["empty"], "empty: the first frame report lacks its empty flag")
+    require(len(reports) == 9, "empty: three frames of two map lines each must give nine reports")
+    for first, name in ((0, "first"), (6, "third")):
+        frame = reports[first:first + 3]
+        require(all(line["empty"] and not (line["edge"] or line["divergence"] or line["budget"]) for line in frame[:2]),
+                f"empty: a line of the {name} frame is not empty or has a flag")
+        require(all(((tdata >> 16) & 0x3FFFF) == 0 for tdata, _ in rpt[first:first + 3]),
+                f"empty: the {name} frame reports a percentile that is not 0")
+        require(frame[2]["last"] and frame[2]["empty"], f"empty: the {name} frame report lacks its empty flag")
     second = reports[3:5]
     require(all(not line["empty"] and line["divergence"] and line["budget"] for line in second),
             "empty: the second frame does not recover its flags")

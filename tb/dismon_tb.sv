@@ -11,6 +11,7 @@ module dismon_tb;
   localparam int LATENCY = 13;
 
   localparam int RESET_CYCLES = 16;
+  localparam int READY_EDGES = 258;
   localparam int MAX_BEATS = 1 << 20;
   localparam int MAX_DISP = 1 << 20;
   localparam int MAX_RPT = 1 << 16;
@@ -19,6 +20,7 @@ module dismon_tb;
   localparam int STALL_CYCLES = 20000;
   localparam int RELEASE_CYCLES = 1000;
   localparam int PROGRESS_CYCLES = 10000;
+  localparam int LONG_HOLD_CYCLES = 100;
 
   // Ports
   logic clk = 1'b0;
@@ -115,6 +117,7 @@ module dismon_tb;
   int reset_edges = 0;
   int reset_start_cycle = 0;
   int reset_end_cycle = 0;
+  bit ready_seen = 1'b0;
   int first_reset_cycle = 0;
   bit post = 1'b0;
   int beat_index = 0;
@@ -152,6 +155,10 @@ module dismon_tb;
   int latency_errors = 0;
   int delay_min = 0;
   int delay_max = 0;
+  int held_cycles = 0;
+  int held_longest = 0;
+  int held_stretches = 0;
+  int dropped_after_reset = 0;
 
   // Clock
   real high_ns;
@@ -370,6 +377,9 @@ module dismon_tb;
       map_stream(reset_index, 1'b1, words);
       if (failed)
         return;
+      for (int b = reset_index; b < stim_count && stim[b][17:16] != 2'b01; b++)
+        if (!stim[b][17])
+          dropped_after_reset++;
       if (words != disp_post_count) begin
         fail($sformatf("the stimulus after the reset makes %0d map words, %s/disp_post.hex holds %0d", words,
                        case_path, disp_post_count));
@@ -432,8 +442,8 @@ module dismon_tb;
     $display("%0d input beats, %0d disparity words, %0d reports expected", stim_count, disp_full_count,
              rpt_full_count);
     if (mid_reset)
-      $display("reset after beat %0d, then %0d disparity words and %0d reports expected", reset_index - 1,
-               disp_post_count, rpt_post_count);
+      $display("reset after beat %0d, then %0d disparity words and %0d reports expected, and %0d pixel beats to drop",
+               reset_index - 1, disp_post_count, rpt_post_count, dropped_after_reset);
 
     cycle_limit = 50000 + 100 * stim_count;
     progress_limit = PROGRESS_CYCLES;
@@ -703,6 +713,18 @@ module dismon_tb;
       if (failed)
         return;
 
+      // First input ready after each reset, counted from the edge that samples rst_n high
+      if (in_reset) begin
+        ready_seen = 1'b0;
+      end else if (!ready_seen && s_axis_tready === 1'b1) begin
+        ready_seen = 1'b1;
+        if (cycle - 1 - (reset_end_cycle + 1) != READY_EDGES) begin
+          fail($sformatf("s_axis_tready first rose at the %0dth edge after rst_n was sampled high, expected the %0dth",
+                         cycle - 1 - (reset_end_cycle + 1), READY_EDGES));
+          return;
+        end
+      end
+
       // Input
       if (s_axis_tvalid && s_axis_tready === 1'b1) begin
         accept_cycle[beat_index] = cycle;
@@ -722,6 +744,17 @@ module dismon_tb;
           reset_pending = 1'b1;
           reset_done = 1'b1;
         end
+      end
+
+      // Input held while a report waits on a stalled port
+      if (s_axis_tvalid && s_axis_tready !== 1'b1 && m_axis_rpt_tvalid === 1'b1 && !m_axis_rpt_tready) begin
+        held_cycles++;
+        if (held_cycles == LONG_HOLD_CYCLES)
+          held_stretches++;
+        if (held_cycles > held_longest)
+          held_longest = held_cycles;
+      end else begin
+        held_cycles = 0;
       end
 
       take_disp();
@@ -789,6 +822,15 @@ module dismon_tb;
     if (mid_reset)
       $display("%0d disparity words and %0d reports before the reset, %0d and %0d after it", disp_count_before_reset,
                rpt_count_before_reset, disp_count, rpt_count);
+    if (rpt_stall) begin
+      $display("input held up to %0d cycles while a report waited on the stalled report port, %0d times for %0d or more",
+               held_longest, held_stretches, LONG_HOLD_CYCLES);
+      if (held_longest < STALL_CYCLES / 2) begin
+        fail($sformatf("the report stall held the input for %0d cycles at most, expected %0d or more", held_longest,
+                       STALL_CYCLES / 2));
+        return;
+      end
+    end
     if (measure_latency) begin
       if (latency_count > 0) begin
         $display("trigger beat to port register: %0d to %0d cycles over %0d words (K = %0d, P = %0d)", delay_min,

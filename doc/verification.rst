@@ -1,0 +1,368 @@
+============
+Verification
+============
+
+The top-level testbench (``tb/dismon_tb.sv``) drives ``dismon`` from its
+ports only. It feeds a case's input beats on ``s_axis``, takes every word
+on ``m_axis_disp`` and ``m_axis_rpt``, and compares each one, in order and
+bit for bit, with the words that the reference model wrote for the case.
+It also checks the AXI4-Stream rules on both outputs, the reset behaviour
+of the interface specification and the fixed latency. A run passes when
+every expected word has been taken and no check has failed, and it then
+prints ``BENCH PASS``. A watchdog ends a run that stops making progress.
+
+The bench is built once and run twelve times, with the plusargs listed in
+``design.json``. All twelve take about 4 s of simulation together, well
+inside the sign-off command's 40 s. The bench uses no DPI, writes no file,
+never looks inside ``dut`` and overrides no parameter.
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 9 37 8 32
+
+   * - Run
+     - Case
+     - What it exercises
+     - Finding
+     - What it checks
+   * - ``test=workload``
+     - workload
+     - One frame of eight 1920-pixel lines with thirteen disparity planes
+       from -60 to +58, with ``s_axis_tvalid`` held high and both outputs
+       ready, then 3000 cycles without input
+     - R6
+     - every word, latency 13, ``mpixel_per_s``, the busy and idle windows
+       used for power
+   * - ``test=scenes``
+     - scenes
+     - Two 256-pixel frames of textured planes with whole and fractional
+       disparities, a packet between them (``u = 4``, ``E = 32``, points
+       102 and 921)
+     - none
+     - every word, latency 13
+   * - ``test=backpressure +seed=1``, ``+seed=3``
+     - scenes
+     - Random gaps anywhere in the input, with junk on the idle bus, and
+       random ``tready`` patterns (5% to 100% for 256 to 2048 cycles) on
+       both outputs
+     - S2
+     - every word, outputs held stable until taken
+   * - ``test=gaps +seed=2``
+     - scenes
+     - Random ``s_axis_tvalid`` gaps of 1 to 30 cycles inside lines, outputs
+       ready
+     - R4
+     - every word, latency 13 on every measured word
+   * - ``test=bars``
+     - bars
+     - Pillarbox bars of luma 16 around a textured centre, then a frame
+       whose two map lines fill the same histogram bins
+     - R1, R8
+     - d = 0 and valid in the bars, no flag, bins cleared between lines
+   * - ``test=frames``
+     - frames
+     - Eight frames under six configuration sets, every field changing at
+       every swap, two packets in one blanking, a packet before the first
+       frame, a partial packet, a packet between two lines
+     - R2, S1
+     - every word and report, latency 13
+   * - ``test=merge``
+     - merge
+     - Winners on a group's last lane with the second best on the next
+       group's lane 1 at ``u`` = 9, 12 and 15, then noisy textures and dark
+       dots that put the uniqueness terms at their top bits
+     - R3
+     - every valid bit, latency 13
+   * - ``test=widths``
+     - widths
+     - Frames of width 128, 130, 1916 and 1920
+     - R7
+     - every word, latency 13
+   * - ``test=empty``
+     - empty
+     - A frame whose every pixel is rejected, a flagged frame, then the
+       empty frame again
+     - S4
+     - empty flag, percentiles 0, no flag, latency 13
+   * - ``test=reset``
+     - reset
+     - A 16-cycle reset after column 127 of input line 7 of the first frame,
+       with the scaler going on with the same stream
+     - S3
+     - outputs quiet in reset, pixel beats dropped until the next start of
+       frame, reset configuration afterwards, latency 13
+   * - ``test=rptstall``
+     - rptstall
+     - ``m_axis_rpt_tready`` low for 20,000 cycles and high for 1,000, in
+       turn, over a 24-line and an 8-line frame
+     - S2
+     - every report, the input held while a report waits
+
+Every run also checks the following:
+
+* no output ``tvalid`` or ``tready`` is unknown, and no word is unknown
+  while its ``tvalid`` is high,
+* ``s_axis_tready``, ``m_axis_disp_tvalid`` and ``m_axis_rpt_tvalid`` are
+  low from the cycle after ``rst_n`` is first sampled low until the edge
+  that samples it high,
+* ``s_axis_tready`` first rises at the 258th edge after the edge that
+  samples ``rst_n`` high, after the power-up reset and after every later
+  one, with a beat offered from the first cycle after reset,
+* a word held on an output while ``tready`` is low does not change or
+  drop its ``tvalid`` before it is taken,
+* no word is left over or missing at the end.
+
+The reset is held for exactly 16 cycles, the minimum length, in every run.
+
+Cases
+=====
+
+Cases are written by ``model/gen_cases.py`` from the reference model
+(``model/dismon_model.py``), which implements the specification's
+algorithm and the interface specification's stream rules. Each case is a
+folder in ``tests/cases/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents, one hex word a line
+   * - ``stim.hex``
+     - input beats: [18] ``tlast``, [17:16] ``tuser``, [15:0] ``tdata``
+   * - ``disp.hex``
+     - disparity words: [17] ``tlast``, [16] ``tuser``, [15:0] ``tdata``
+   * - ``rpt.hex``
+     - reports: [64] ``tlast``, [63:0] ``tdata``
+   * - ``meta.hex``
+     - beat, word and report counts, then the beat index of the reset and
+       the word and report counts after it
+   * - ``disp_post.hex``, ``rpt_post.hex``
+     - the reset case only: what the model gives for the beats from the
+       reset on
+
+Scenes are made from a random texture for the right eye, and the left eye
+is the same texture shifted by planted disparities per region, with
+optional noise in the left eye only. Each case has its own fixed seed, so
+regenerating gives identical files. The generator also checks that each
+case still holds the pattern it was built for (for example that a wrong
+merge or a wrong configuration swap would change a word or report of the
+case) and exits with 1 when it does not. The bench cross-checks the case:
+it recomputes from the stimulus how many map words each frame must give and
+where each one comes from, and fails when the files disagree.
+
+The merge case ends with four frames aimed at the uniqueness test. The
+winner computes it as ``u * second > 16 * (second - best)``, which is the
+specification's ``16 * best > (16 - u) * second`` rewritten, with a 10-bit
+product and a 6-bit gap. Textures keep the second best below about 30, so
+the upper bits of the product are set only at ``u = 15`` with a noisy left
+eye, and seconds near 40 need dark dots on a flat ground, whose census words
+are nearly all ones against zeros elsewhere. The generator draws these
+frames until every bit of the product and of the gap, stuck at 0 and stuck
+at 1, changes the valid bit of at least two pixels. It prints the counts:
+
+.. code-block:: text
+
+   merge: products u * second with bit 8 set: [270, 285, 300, 403, 416, 429, 442, 455, 468, 494, 507]
+   merge: valid bit flips with one product bit stuck at 0 / 1, from bit 0: 15/2024 12/2024 10/2024 18/2024 120/2119 253/2134 379/2141 441/2170 30/2265 2/2268
+   merge: valid bit flips with one gap bit stuck at 0 / 1, from bit 0: 115/156 125/216 117/277 85/287 42/705 12/723
+
+Latency
+=======
+
+The bench measures latency at the ports, with the rule of the interface
+specification. At 32 lanes the map word of map line ``k``, column ``x`` must
+be in the port register ``P = 18`` cycles after the edge that accepted the
+beat of input line ``k + 6``, column ``x + K`` with ``K = 68``. The bench
+takes the first cycle in which the word is shown, subtracts the cycle of
+that acceptance, and reports ``delay - (P - 13)`` as the latency. Every
+word that has such a trigger beat must give exactly 13. Words of the last
+68 columns of a line have no trigger beat and are not measured. The runs
+with a stalled output (``backpressure`` and ``rptstall``) do not measure
+latency, because the rule holds only with both outputs ready.
+
+``K`` and ``P`` are constants of the bench. At 16 lanes they become 67 and
+22 and must be changed with ``LANES``.
+
+Figures
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Runs
+     - Value at 32 lanes
+   * - ``FIGURE mpixel_per_s``
+     - workload
+     - 265.625, from 1062.5 times the pixel beats less one over the cycles
+       from the first to the last pixel acceptance
+   * - ``FIGURE busy_start_ns``, ``busy_end_ns``, ``idle_start_ns``,
+       ``idle_end_ns``
+     - workload
+     - 259, 58071, 59608 and 61490 ns, the windows for full-load and idle
+       activity
+   * - ``FIGURE latency_min_cycles``, ``latency_max_cycles``
+     - every run that measures latency
+     - 13 and 13
+   * - ``trigger beat to port register``
+     - every run that measures latency
+     - 18 to 18 cycles, over 360 (empty) to 4512 (merge) words
+   * - ``input held up to ... cycles``
+     - rptstall
+     - 18953 cycles at most, five times for 100 cycles or more
+   * - ``... pixel beats to drop``, words before and after the reset
+     - reset
+     - 384 beats dropped, 311 words before the reset, 768 words and
+       4 reports after it
+
+Second review cases
+===================
+
+The four cases of the plan's second review each have a run that shows
+them. The expectations below were read from the generated files, and the
+bench output from the runs.
+
+**S1, configuration packets.** In the frames case the first packet after
+reset ("start": ``p_near = 40``, ``E = 80``, parallax limit 100,
+divergence limit 60, ``u = 5``) is followed by a line with no frame open,
+which is dropped, and then by the first start of frame. Frame 0's line
+reports have all three flags and 236 valid words, which is what the model
+gives under "start". Under the reset values the same lines would give 246
+and 242 valid words and no depth-budget flag. Packets P1 ("superseded":
+parallax limit 1, divergence limit -100, ``u = 15``) and P2 ("quiet") then
+arrive in one blanking. Frame 1's reports have no flag and a near
+percentile of -32, as P2 gives, where P1 would have raised the divergence
+flag with both percentiles at 8. The bench takes all 21 reports and 3328
+words without a mismatch.
+
+**S2, report backpressure.** In ``test=rptstall`` the report port is
+stalled 20,000 cycles at a time. The bench saw the input held for up to
+18,953 cycles while a report waited, five times for 100 cycles or more, and
+then took all 22 reports in order. The run fails if the input is never held
+for at least half a stall.
+
+**S3, reset in mid-frame.** In ``test=reset`` the reset comes after beat
+1923, the pixel at column 127 of input line 7. The scaler goes on with the rest of
+that frame, 384 pixel beats, which must be dropped. The expectations after
+the reset hold only the next frame's three map lines (768 words), three
+line reports and one frame report numbered 0, all under the reset
+configuration. The bench took 311 words before the reset and exactly those
+768 words and 4 reports after it. An opened frame would have given an
+extra frame report and moved the frame number.
+
+**S4, empty line.** In the empty case a left ramp against a black right eye
+costs the same at every candidate, so ``u = 1`` rejects every pixel. The
+empty frame runs with a divergence limit of -20 and a parallax limit of 0,
+so a line tested with percentiles of 0, or with the previous line's
+figures, would raise a flag. Its line reports carry the empty flag, near
+and far 0, count 0 and no other flag, and its frame report counts two empty
+lines. The same frame comes again right after a flagged frame (near -41,
+far 48) and gives the same reports. ``test=empty`` takes all 9 reports.
+
+Mutants
+=======
+
+The sign-off command draws 30 mutants over all modules and 20 more in the
+control logic. The results below are for the default draw before and after
+the changes to the merge and empty cases and to the bench, and for the draw
+with ``--seed 2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules, caught
+     - Control logic, caught
+     - Survivors
+   * - default, before
+     - 26 of 30
+     - 20 of 20
+     - 4, 12, 20, 27
+   * - default, after
+     - 27 of 30
+     - 20 of 20
+     - 4, 12, 27
+   * - ``--seed 2``, after
+     - 26 of 30
+     - 16 of 20
+     - 5, 14, 22, 27, 99, 102, 104, 109
+
+Survivor 20 (bit 8 of the winner's ``term_product`` stuck at 0) was real.
+For a valid centre the second best is at most 48, so the product
+``u * second`` is at most 720 and has bit 8 set only from 256 to 511.
+Dropping the bit lowers it by 256, and a pixel that must be rejected is
+accepted when ``16 * (second - best)`` lies between ``u * second - 256``
+and ``u * second``. No earlier case had such a pixel. The merge case now
+has 30 of them, and ``test=merge`` fails on the mutant at the first one.
+
+The other three survivors of the default draw cannot be shown at the
+ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 35 55
+
+   * - Survivor
+     - Mutant
+     - Why no port-level test shows it
+   * - 4
+     - ``winner_reset`` never asserted (sequencer, the copy that resets
+       the group stage and the winner)
+     - The reset is at least 16 cycles, and while it lasts the sequencer
+       clears ``slot_cycle`` two edges in and holds the winner clock on. The
+       group stage's valid bits then empty within three more edges, and
+       ``merged``, the stage flags and ``res_push`` follow within eight, so
+       the pipeline has flushed by about edge 12 of the reset whether it is
+       reset or not. The output unit is itself in reset until after that.
+   * - 12
+     - ``scan_en`` stuck at 1 at the winner gate's test pin
+     - The winner clock then never stops. The gate is on whenever a stage
+       holds a pixel, and in the extra cycles the lanes, the group stage and
+       the tag delay only carry values that no valid bit takes up, so the
+       extra edges change nothing but power. Only the idle power figure can
+       show it.
+   * - 27
+     - ``start_pad`` not masked by the sequencer's reset
+     - A pad slot can then start only in the first cycle of a reset, while
+       ``drain`` still holds its count. Every control register that
+       ``start_pad`` reaches in the sequencer and the input unit is reset
+       with priority by a copy asserted in the same cycle, and the data
+       registers that it loads (``left_count``, the trailing columns and
+       word tags) are written again before any use after the reset. The
+       mutant changes no output under any input.
+
+Coverage
+========
+
+All twelve runs together reach 98.6% of the RTL's lines (931 of 944) and
+98.5% of its branches (391 of 397), against 90% each, with no exclusion. The
+lines left are the input unit's saturation of its line count (frames of
+more than 2047 lines) and its handling of a line cut short by a frame
+close, which only a stream that breaks the interface rules reaches.
+
+Of the ``--seed 2`` survivors, 14, 27 and 99 lie in the input unit's
+handling of a line cut short by a frame close, which no legal stream
+reaches. Survivors 5, 22, 102, 104 and 109 have not been analysed yet.
+
+What is not tested
+==================
+
+* Streams that break the interface rules: a start of frame inside a line,
+  lines of another width in one frame, lines shorter than 128 or longer
+  than 1920. The outputs are then unspecified and the model refuses such
+  a stream, so the recovery at the next start of frame is not checked.
+* Frames of more than 2047 lines, where the input unit's line count
+  saturates.
+* A reset longer than 16 cycles, two resets close together, a reset during
+  the histogram clear, during a report stall or during a configuration
+  packet.
+* The bench at 16 lanes. ``K``, ``P`` and the generator's lane count are
+  set for 32.
+* Netlists. The sign-off command runs this bench on the synthesized and
+  final netlists from random and all-ones start states, which was not run
+  here.
+* Scan shift and the four-state check after reset, which have their own
+  scripts, and power, which is measured from the workload run's activity.
