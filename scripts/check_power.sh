@@ -1,0 +1,88 @@
+#!/bin/bash
+# Idle against full-load standard-cell power from the workload run on a netlist
+# scripts/check_power.sh NETLIST DEF WORK_DIR
+set -u
+netlist=$1
+def=$2
+work=$3
+limit_pct=${POWER_IDLE_LIMIT_PCT:-15}
+fail() { echo "FAIL check-power: $*"; exit 1; }
+
+[ -f "$netlist" ] || fail "missing $netlist"
+[ -f "$def" ] || fail "missing $def"
+rm -rf "$work" && mkdir -p "$work" || fail "can't make $work"
+
+# Simulation and power read one snapshot, since the flow may rewrite its outputs meanwhile.
+cp "$netlist" "$work/dismon.v" && cp "$def" "$work/dismon.def" || fail "can't copy the layout"
+sources="$CELL_MODELS models/fakeram_256x128.sv models/fakeram7_256x32.sv $work/dismon.v tb/dismon_tb.sv"
+
+# workload run for its windows
+tools/fourstate.sh dismon_tb "$work/workload.log" $sources +test=workload
+status=$?
+grep -q '^BENCH PASS' "$work/workload.log" && [ $status -eq 0 ] || fail "the workload run on the netlist did not pass ($work/workload.log)"
+figure() {
+  local value
+  value=$(awk -v name="$1" '$1 == "FIGURE" && $2 == name { print $3 }' "$work/workload.log")
+  [[ $value =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "the workload run printed no FIGURE $1"
+  python3 -c "print(round($value * 1000))"
+}
+busy_start=$(figure busy_start_ns) || exit 1
+busy_end=$(figure busy_end_ns) || exit 1
+idle_start=$(figure idle_start_ns) || exit 1
+idle_end=$(figure idle_end_ns) || exit 1
+echo "windows: busy $busy_start to $busy_end ps, idle $idle_start to $idle_end ps"
+
+# Activity of each window, from two runs. The busy run is cut off at the end of its window.
+SIM_THREADS=2 tools/fourstate.sh dismon_tb "$work/busy.log" --activity "$work/busy.saif" "$busy_start" \
+  --until "$busy_end" $sources +test=workload &
+busy_job=$!
+SIM_THREADS=2 tools/fourstate.sh dismon_tb "$work/idle.log" --activity "$work/idle.saif" "$idle_start" \
+  $sources +test=workload &
+idle_job=$!
+wait $busy_job
+wait $idle_job
+idle_status=$?
+grep -q -e 'BENCH FAIL' -e 'error:' "$work/busy.log" && fail "the busy-window run failed ($work/busy.log)"
+grep -q '^BENCH PASS' "$work/idle.log" && [ $idle_status -eq 0 ] || fail "the idle-window run did not pass ($work/idle.log)"
+
+for window in busy idle; do
+  if [ $window = busy ]; then length=$((busy_end - busy_start)); else length=$((idle_end - idle_start)); fi
+  python3 scripts/netlist_checks.py saif-pins "$work/dismon.v" "$work/$window.saif" "$work/${window}_pins.saif" \
+    --scope dismon_tb/dut --duration "$length" || fail "no usable activity for the $window window"
+done
+
+for window in busy idle; do
+  POWER_DEF="$work/dismon.def" POWER_SAIF="$work/${window}_pins.saif" POWER_SCOPE=dismon_tb/dut \
+    POWER_RESULT="$work/$window.power" $POWER_TOOL scripts/window_power.tcl > "$work/${window}_power.log" 2>&1 &
+  eval ${window}_job=$!
+done
+wait $busy_job || fail "power of the busy window did not run ($work/busy_power.log)"
+wait $idle_job || fail "power of the idle window did not run ($work/idle_power.log)"
+
+python3 - "$work" "$limit_pct" <<'PYTHON'
+import json
+import sys
+
+work, limit = sys.argv[1], float(sys.argv[2])
+figures = {}
+for window in ("busy", "idle"):
+    try:
+        with open(f"{work}/{window}.json") as handle:
+            groups = json.load(handle)
+        cells = groups["Total"]["total"] - groups["Macro"]["total"]
+        leakage = groups["Total"]["leakage"] - groups["Macro"]["leakage"]
+    except (OSError, ValueError, KeyError) as error:
+        print(f"FAIL check-power: no power report for the {window} window ({error})")
+        sys.exit(1)
+    figures[window] = (cells, leakage)
+    print(f"{window}: standard cells {cells * 1e3:.3f} mW, of it leakage {leakage * 1e3:.3f} mW, "
+          f"macros {groups['Macro']['total'] * 1e3:.3f} mW")
+if figures["busy"][0] <= 0:
+    print("FAIL check-power: no standard-cell power in the busy window")
+    sys.exit(1)
+ratio = 100.0 * figures["idle"][0] / figures["busy"][0]
+verdict = "PASS" if ratio <= limit else "FAIL"
+print(f"{verdict} check-power: idle standard-cell power {ratio:.1f}% of full load, at most {limit:g}% "
+      f"({figures['idle'][0] * 1e3:.3f} against {figures['busy'][0] * 1e3:.3f} mW; estimate, placement parasitics)")
+sys.exit(0 if verdict == "PASS" else 1)
+PYTHON

@@ -1,0 +1,79 @@
+# The project's own checks beside sign-off: make own-checks
+
+CHECKS := build/checks
+CHECK_NETLIST ?= $(firstword $(wildcard $(FLOW)/final/dismon.v) $(FLOW)/place/dismon.v)
+CHECK_DEF ?= $(firstword $(wildcard $(FLOW)/final/dismon.def) $(FLOW)/place/dismon.def)
+START_DEF ?= $(FLOW)/scan/dismon.def
+XPROP_CASE ?= widths
+CHECK_RTL := models/ICGx2_ASAP7_75t_L.sv models/fakeram_256x128.sv models/fakeram7_256x32.sv $(RTL_FILES)
+KIT_CELLS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v $(PLATFORM_DIR)/verilog/stdcell/empty.v)
+CELL_MODELS := $(CHECKS)/cells/asap7_L.v $(CHECKS)/cells/asap7_SL.v
+NETLIST_SOURCES := $(CELL_MODELS) models/fakeram_256x128.sv models/fakeram7_256x32.sv
+
+.PHONY: own-checks check-xprop check-scan check-gating check-vt check-utilisation check-power
+
+# Every check runs even when one before it fails; the target fails if any did.
+own-checks:
+	@failed=""; \
+	for check in check-xprop check-scan check-gating check-vt check-utilisation check-power; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
+
+# The kit models only the RVT cells, and the LVT and SLVT cells behave the same, so they are
+# simulated from renamed copies.
+$(CELL_MODELS): $(KIT_CELLS)
+	@test -n "$(KIT_CELLS)" || (echo "FAIL: no cell models under $(PLATFORM_DIR)/verilog/stdcell"; exit 1)
+	mkdir -p $(@D)
+	vt=$(patsubst asap7_%.v,%,$(@F)); for file in $(KIT_CELLS); do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file; done > $@
+
+# four-state run from reset through the first line and frame report, on the RTL and a netlist
+check-xprop: $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/xprop
+	@test -f $(CHECK_NETLIST) || (echo "FAIL check-xprop: missing $(CHECK_NETLIST)"; exit 1)
+	@status=0; \
+	for level in rtl netlist; do \
+	  if [ $$level = rtl ]; then sources="$(CHECK_RTL)"; else sources="$(NETLIST_SOURCES) $(CHECK_NETLIST)"; fi; \
+	  tools/fourstate.sh xprop_tb $(CHECKS)/xprop/$$level.log $$sources scripts/xprop_tb.sv \
+	    +stim=tests/cases/$(XPROP_CASE)/stim.hex; \
+	  code=$$?; \
+	  verdict=$$(grep '^XPROP \(PASS\|FAIL\)' $(CHECKS)/xprop/$$level.log); \
+	  case "$$code $$verdict" in \
+	    "0 XPROP PASS"*) echo "PASS check-xprop $$level: $${verdict#XPROP PASS: }";; \
+	    *) echo "FAIL check-xprop $$level: $${verdict:-no verdict, exit $$code} ($(CHECKS)/xprop/$$level.log)"; status=1;; \
+	  esac; \
+	done; exit $$status
+
+# chains traced in the netlist, then shifted in a simulation
+check-scan: $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/scan
+	@python3 scripts/netlist_checks.py scan $(CHECK_NETLIST) --chains $(CHECKS)/scan/chains.hex \
+	  --report $(CHECKS)/scan/chains.txt || (echo "FAIL check-scan: chain trace ($(CHECKS)/scan/chains.txt)"; exit 1)
+	@tools/fourstate.sh scan_shift_tb $(CHECKS)/scan/shift.log $(NETLIST_SOURCES) $(CHECK_NETLIST) \
+	  scripts/scan_shift_tb.sv +chains=$(CHECKS)/scan/chains.hex; \
+	code=$$?; \
+	verdict=$$(grep '^SCAN SHIFT \(PASS\|FAIL\)' $(CHECKS)/scan/shift.log); \
+	grep '^chain .*FAIL$$' $(CHECKS)/scan/shift.log; \
+	case "$$code $$verdict" in \
+	  "0 SCAN SHIFT PASS"*) echo "PASS check-scan: $$(tail -1 $(CHECKS)/scan/chains.txt), $${verdict#SCAN SHIFT PASS: } shifted through";; \
+	  *) echo "FAIL check-scan: $${verdict:-no verdict, exit $$code} ($(CHECKS)/scan/shift.log)"; exit 1;; \
+	esac
+
+check-gating:
+	@python3 scripts/netlist_checks.py gating $(CHECK_NETLIST) --min-pct 90
+
+check-vt:
+	@python3 scripts/netlist_checks.py vt $(CHECK_NETLIST) --max-pct 35
+
+check-utilisation:
+	@mkdir -p $(CHECKS)
+	@START_DEF=$(START_DEF) PLACED_DEF=$(CHECK_DEF) $(CHECKER) scripts/check_utilisation.tcl \
+	  > $(CHECKS)/utilisation.log 2>&1; \
+	code=$$?; \
+	grep '^\(PASS\|FAIL\) check-utilisation' $(CHECKS)/utilisation.log || \
+	  { echo "FAIL check-utilisation: no figure ($(CHECKS)/utilisation.log)"; exit 1; }; \
+	exit $$code
+
+check-power: $(CELL_MODELS)
+	@CELL_MODELS="$(CELL_MODELS)" POWER_TOOL="$(CHECKER) -threads 2" \
+	  scripts/check_power.sh $(CHECK_NETLIST) $(CHECK_DEF) $(CHECKS)/power
