@@ -83,10 +83,12 @@ Runs
      - every word, latency 13
    * - ``test=empty``
      - empty
-     - A frame whose every pixel is rejected, a flagged frame, then the
-       empty frame again
+     - A frame whose every pixel is rejected, a flagged frame, the empty
+       frame again, then a frame that starts empty, is flagged in the
+       middle and ends with clean lines
      - S4
-     - empty flag, percentiles 0, no flag, latency 13
+     - empty flag, percentiles 0, no flag, frame flags kept to the frame
+       report, latency 13
    * - ``test=reset``
      - reset
      - A 16-cycle reset after column 127 of input line 7 of the first frame,
@@ -209,7 +211,7 @@ Figures
      - 13 and 13
    * - ``trigger beat to port register``
      - every run that measures latency
-     - 18 to 18 cycles, over 360 (empty) to 4512 (merge) words
+     - 18 to 18 cycles, over 807 (reset) to 4512 (merge) words
    * - ``input held up to ... cycles``
      - rptstall
      - 18953 cycles at most, five times for 100 cycles or more
@@ -260,15 +262,25 @@ so a line tested with percentiles of 0, or with the previous line's
 figures, would raise a flag. Its line reports carry the empty flag, near
 and far 0, count 0 and no other flag, and its frame report counts two empty
 lines. The same frame comes again right after a flagged frame (near -41,
-far 48) and gives the same reports. ``test=empty`` takes all 9 reports.
+far 48) and gives the same reports.
+
+The case ends with a 21-line frame under ``u = 1``, an edge-zone width of
+16, a divergence limit of 20 and a parallax limit of 20. Its first seven
+rows are the ramp against black, the next seven hold the four planes of the
+flagged frame and the last seven one plane at +2 pixels. Map lines 0 to 3
+are empty, lines 4 to 11 carry the edge, divergence and depth-budget flags,
+line 12 has only the edge flag and lines 13 and 14 have none, while the
+frame report must carry all four flags. The generator fails when the frame
+loses this pattern. ``test=empty`` takes all 25 reports.
 
 Mutants
 =======
 
 The sign-off command draws 30 mutants over all modules and 20 more in the
 control logic. The results below are for the default draw before and after
-the changes to the merge and empty cases and to the bench, and for the draw
-with ``--seed 2``.
+the changes to the merge and empty cases and to the bench, for the draw with
+``--seed 2`` after them, and for both draws once the last frame of the
+empty case was added.
 
 .. list-table::
    :header-rows: 1
@@ -289,6 +301,14 @@ with ``--seed 2``.
      - 26 of 30
      - 16 of 20
      - 5, 14, 22, 27, 99, 102, 104, 109
+   * - default, last empty frame
+     - 27 of 30
+     - 20 of 20
+     - 4, 12, 27
+   * - ``--seed 2``, last empty frame
+     - 26 of 30
+     - 17 of 20
+     - 5, 14, 22, 27, 99, 102, 109
 
 Survivor 20 (bit 8 of the winner's ``term_product`` stuck at 0) was real.
 For a valid centre the second best is at most 48, so the product
@@ -334,6 +354,77 @@ ports.
        word tags) are written again before any use after the reset. The
        mutant changes no output under any input.
 
+Survivor 104 of the ``--seed 2`` draw was real. With ``frame_fire``
+inverted in the logic of ``any_empty``, the monitor clears the frame's
+empty flag in every cycle without a line test or a frame report, so the
+frame report keeps the flag only when its last line is empty. Every earlier
+frame with an empty line ended with one, and because the next start of
+frame closes a frame before its last line report, the frame report always
+followed that report in the next cycle. The last frame of the empty case
+now begins with empty lines and ends with clean ones (see S4), and
+``test=empty`` fails on the mutant at the frame report. The same frame
+keeps the edge, divergence and depth-budget flags of its middle lines,
+which no other case did for the depth-budget flag.
+
+The other seven survivors of that draw cannot be shown with a legal
+stream. Survivors 14, 27 and 99 lie in the input unit's handling of a line
+cut short by a frame close, which only a stream that breaks the interface
+rules reaches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 35 55
+
+   * - Survivor
+     - Mutant
+     - Why no port-level test shows it
+   * - 5
+     - ``line_end`` stuck at 0 in the histogram's ``pair_valid``, so a line
+       end no longer clears it
+     - ``pair_valid`` can then copy ``word_valid`` in the cycle after a line
+       end. That cycle is the first of the ten in which the ranks are
+       multiplied, and ``multiplying`` holds the running count at zero and
+       stops the percentile search, while ``reading`` is low and keeps
+       ``scan_finish`` low. The stale bit and the ``sum_valid`` behind it
+       are gone within two cycles, and the sum registers are loaded again
+       before the next scan uses them. The mutant changes no output under
+       any input, legal or not.
+   * - 22
+     - ``left_word_first`` inverted in the input unit
+     - The inverted output also feeds the register's own hold path, so the
+       register toggles in every cycle in which no slot starts. Its only
+       reader is ``word_first``, loaded on ``census_load``, which comes
+       exactly four cycles after the slot start that loaded
+       ``left_word_first``, with no slot start in between. After three
+       toggles the inverted output shows the right value at every load,
+       so ``m_axis_disp_tuser`` is unchanged. This holds at 16 and at 32
+       lanes.
+   * - 102
+     - ``scan_finish`` stuck at 1 as the load condition of ``line_near``
+     - ``line_near`` is then loaded in every cycle. The monitor reads it
+       only while ``line_done`` is high, which on a legal stream is the
+       cycle after ``scan_finish``, and in that cycle both designs hold the
+       value loaded at the same edge. The values part only when
+       ``line_done`` comes from a line end during a scan. A scan takes ten
+       cycles of rank multiplication, 256 reads, one write for each word
+       that held a count (at most W - 6) and a few cycles of pipeline, under
+       400 cycles at W = 128, while two line ends are at least G W cycles
+       apart (512 at W = 128). Only a line cut short by a frame close gets
+       there.
+   * - 109
+     - ``phase3 && pixel_held`` inverted as the load condition of the right
+       front end's ``census``
+     - The front end then loads the word in every cycle but phase 3 of a
+       pixel slot. At the edge that ends phase 2 it takes the comparisons of
+       the window before that edge's shift, which is the word that the
+       unmutated design holds, and it takes the new word at the next edge
+       of its clock after phase 3. The word lags by one only until the
+       edge that ends phase 0 of the next slot, while the window takes it
+       at the edge that ends the last phase of that slot. Pad slots do not
+       move the window, so loading in them changes nothing. The mutant
+       would show only if the window took the word at the first edge after
+       phase 3, which the specification also allows.
+
 Coverage
 ========
 
@@ -343,9 +434,6 @@ lines left are the input unit's saturation of its line count (frames of
 more than 2047 lines) and its handling of a line cut short by a frame
 close, which only a stream that breaks the interface rules reaches.
 
-Of the ``--seed 2`` survivors, 14, 27 and 99 lie in the input unit's
-handling of a line cut short by a frame close, which no legal stream
-reaches. Survivors 5, 22, 102, 104 and 109 have not been analysed yet.
 
 What is not tested
 ==================

@@ -514,6 +514,7 @@ def case_reset(rng):
 # every pixel. The limits would flag a line that was tested with percentiles of 0, or with
 # those of the flagged line before it.
 EMPTY_CONFIG = Config(uniqueness=1, divergence_limit=-20, parallax_limit=0)
+MIXED_CONFIG = Config(uniqueness=1, edge_width=16, divergence_limit=20, parallax_limit=20)
 
 
 def case_empty(rng):
@@ -531,6 +532,14 @@ def case_empty(rng):
 
     stimulus.packet(EMPTY_CONFIG)
     stimulus.frame(left, right)
+
+    # The last frame opens with the empty rows, then the four planes and then a single
+    # plane. Its frame report must keep the empty flag of the first lines and the other
+    # flags of the middle ones, none of which the last line has.
+    stimulus.packet(MIXED_CONFIG)
+    layers = [plane + (0, 7) for plane in planes] + [(0, width, 2, 7, 14)]
+    textured, plain, _ = scene(rng, 14, width, layers)
+    stimulus.frame(np.vstack([left[:7], textured]), np.vstack([right[:7], plain]))
     stimulus.packet(Config())
     return stimulus
 
@@ -568,7 +577,7 @@ def check_bars(stimulus, disp, rpt):
 
 def check_empty(stimulus, disp, rpt):
     reports = line_results(rpt)
-    require(len(reports) == 9, "empty: three frames of two map lines each must give nine reports")
+    require(len(reports) == 25, "empty: three frames of two map lines and one of 15 must give 25 reports")
     for first, name in ((0, "first"), (6, "third")):
         frame = reports[first:first + 3]
         require(all(line["empty"] and not (line["edge"] or line["divergence"] or line["budget"]) for line in frame[:2]),
@@ -579,6 +588,11 @@ def check_empty(stimulus, disp, rpt):
     second = reports[3:5]
     require(all(not line["empty"] and line["divergence"] and line["budget"] for line in second),
             "empty: the second frame does not recover its flags")
+    last = reports[9:]
+    for flag in ("empty", "edge", "divergence", "budget"):
+        require(any(line[flag] for line in last[:-2]) and not last[-2][flag] and last[-1]["last"] and last[-1][flag],
+                f"empty: the last frame must report a {flag} flag that its last line lacks")
+        print(f"  empty: {flag} flags of the last frame's lines:", "".join(str(line[flag]) for line in last[:-1]))
 
 
 def check_reset(stimulus, disp, rpt, disp_post, rpt_post):
