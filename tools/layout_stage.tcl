@@ -7,5 +7,11 @@ check_run [dict get {
   pdn {clocked timed power_grid}
   scan {clocked timed}
   place {clocked timed power_grid placement}
+  cts {clocked timed power_grid placement}
+  groute {clocked timed power_grid placement}
+  route {clocked timed power_grid placement routed route_violations}
+  final {clocked timed power_grid placement routed route_violations}
+  eco {clocked timed power_grid placement routed route_violations}
+  handoff {clocked timed}
 } $stage]
 source $stage_script
