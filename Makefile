@@ -8,16 +8,16 @@ export FLOW_DIR := $(FLOW)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := constraints/dismon.sdc
 
-.PHONY: all ci bench synth floorplan pdn scan place equivalence early check-floorplan clean-flow
+.PHONY: all ci bench synth floorplan pdn scan place cts groute route final gds handoff signoff equivalence early check-floorplan clean-flow
 .DELETE_ON_ERROR:
 
 all: place
 
 ci: bench place check-floorplan equivalence early
 
-# sign-off checks that need only the sources: lock, design, testbench, mutants
+# sign-off checks that need only the sources: lock, design, testbench, coverage, mutants
 bench:
-	signoff run signoff/dismon.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/bench
+	signoff run signoff/dismon.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
 
 # synthesis
 synth: $(FLOW)/synth/dismon.v
@@ -52,6 +52,61 @@ $(FLOW)/place/dismon.odb: $(FLOW)/scan/dismon.odb flow/place.tcl flow/report.tcl
 $(FLOW)/place/dismon.png: $(FLOW)/place/dismon.odb flow/picture.tcl
 	$(PICTURE) flow/picture.tcl > $(FLOW)/place/picture.log 2>&1 || (tail -20 $(FLOW)/place/picture.log; exit 1)
 
+# clock tree, routing and fill
+ROUTE_THREADS ?= 8
+
+cts: $(FLOW)/cts/dismon.odb
+groute: $(FLOW)/groute/dismon.odb
+route: $(FLOW)/route/dismon.odb
+final: $(FLOW)/final/dismon.odb $(FLOW)/final/dismon.png
+
+$(FLOW)/cts/dismon.odb: $(FLOW)/place/dismon.odb flow/cts.tcl flow/report.tcl scripts/clock_report.tcl flow/setup.tcl flow/config.tcl $(SDC)
+	mkdir -p $(@D)
+	$(call layout_run,$(@D)/cts,flow/cts.tcl)
+
+$(FLOW)/groute/dismon.odb: $(FLOW)/cts/dismon.odb flow/groute.tcl flow/report.tcl flow/setup.tcl flow/config.tcl $(SDC)
+	mkdir -p $(@D)
+	$(call layout_run,$(@D)/groute,flow/groute.tcl)
+
+$(FLOW)/route/dismon.odb: THREADS := $(ROUTE_THREADS)
+$(FLOW)/route/dismon.odb: $(FLOW)/groute/dismon.odb flow/route.tcl flow/setup.tcl flow/config.tcl $(SDC)
+	mkdir -p $(@D)
+	$(call layout_run,$(@D)/route,flow/route.tcl)
+
+$(FLOW)/final/dismon.odb: $(FLOW)/route/dismon.odb flow/final.tcl flow/report.tcl scripts/clock_report.tcl flow/setup.tcl flow/config.tcl $(SDC)
+	mkdir -p $(@D)
+	$(call layout_run,$(@D)/final,flow/final.tcl)
+
+$(FLOW)/final/dismon.png: $(FLOW)/final/dismon.odb flow/picture.tcl
+	PICTURE_STAGE=final $(PICTURE) flow/picture.tcl > $(FLOW)/final/picture.log 2>&1 || (tail -20 $(FLOW)/final/picture.log; exit 1)
+
+# GDS: the final DEF with the kit's cell layouts
+gds: $(FLOW)/final/dismon.gds
+
+$(FLOW)/final/dismon.gds: $(FLOW)/final/dismon.odb flow/stream.py
+	$(STREAM) -rd platform=$(PLATFORM_DIR) -rd def_file=$(FLOW)/final/dismon.def -rd out_file=$@ -r flow/stream.py \
+	  > $(FLOW)/final/stream.log 2>&1 || (tail -20 $(FLOW)/final/stream.log; exit 1)
+
+# hand-off views; each timing view is written in a session of its own
+HANDOFF := build/handoff
+handoff: $(addprefix $(HANDOFF)/dismon,.gds .lef .v .spef .sdc _ss.lib _ff.lib)
+
+$(HANDOFF)/dismon_ss.lib: $(FLOW)/final/dismon.odb flow/handoff.tcl $(SDC)
+	mkdir -p $(@D)
+	HANDOFF_CORNER=slow HANDOFF_DIR=$(HANDOFF) $(call layout_run,$(HANDOFF)/handoff_ss,flow/handoff.tcl)
+
+$(HANDOFF)/dismon_ff.lib: $(FLOW)/final/dismon.odb flow/handoff.tcl $(SDC)
+	mkdir -p $(@D)
+	HANDOFF_CORNER=fast HANDOFF_DIR=$(HANDOFF) $(call layout_run,$(HANDOFF)/handoff_ff,flow/handoff.tcl)
+
+$(HANDOFF)/dismon.gds: $(FLOW)/final/dismon.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/dismon.%: $(FLOW)/final/dismon.odb
+	mkdir -p $(@D)
+	cp $(FLOW)/final/dismon.$* $@
+
 # checks
 check-floorplan: $(FLOW)/place/dismon.odb
 	$(CHECKER) scripts/check_floorplan.tcl
@@ -63,5 +118,13 @@ equivalence: $(FLOW)/place/dismon.odb
 early: $(FLOW)/place/dismon.odb
 	signoff run signoff/dismon.toml --early $(FLOW)/place/dismon.def
 
+# Whole sign-off: every stage from the sources to GDS and the hand-off views, then every check
+# of the configuration in both modes
+# The whole sign-off, then the project's own checks; both run even when the first fails.
+signoff: $(FLOW)/final/dismon.gds $(FLOW)/final/dismon.png handoff
+	status=0; signoff run signoff/dismon.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
+
 clean-flow:
 	rm -rf $(FLOW)
+include scripts/checks.mk

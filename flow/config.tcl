@@ -6,7 +6,7 @@ set lib_dir $platform/lib/NLDM
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_names {fakeram_256x128 fakeram7_256x32}
-set corner_tag SS
+set corner_tags {slow SS fast FF}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* ICGx2p67DC* ICGx*DC*}
 
 # floorplan
@@ -15,6 +15,7 @@ set utilization 0.54
 set scan_and_repair_margin 1.12
 set aspect_ratio 1.6
 set core_margin 1.08
+set max_extra_rows 16
 set line_macro fakeram_256x128
 set histogram_macro fakeram7_256x32
 set eye_order {left right}
@@ -43,10 +44,6 @@ set histogram_units {histogram}
 set unit_density 0.5
 set root_gate_box {12.0 4.32}
 
-# routing layers
-set min_routing_layer M2
-set max_routing_layer M7
-
 # power grid
 set rail_width 0.018
 set rail_pitch 0.54
@@ -58,6 +55,7 @@ set m9_strap {1.6 21.6 2.0}
 set m6_m7_cut_pitch {0.34 0.08}
 set m8_m9_cut_pitch 0.114
 set macro_m5_strap {0.12 2.7 0.6}
+set macro_grid_halo {0 0.3 0 0}
 
 # scan
 set scan_chains 16
@@ -68,5 +66,20 @@ set scan_column_width 10.0
 
 # placement
 set place_density 0.62
+set port_buffer BUFx2_ASAP7_75t_L
 set clock_wire_layer M5
 set broadcast_registers {window.left_hold window.last_phase left_front.census}
+
+# clock tree
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 25
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+set setup_margin 10
+set hold_margin 10
+
+# routing and fill
+set min_routing_layer M2
+set max_routing_layer M7
+set routing_adjustment 0.25
+set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

@@ -33,13 +33,53 @@ set core_height [expr {sqrt($core_area / $aspect_ratio)}]
 set rows [expr {int(ceil($core_height / $row_height))}]
 set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-initialize_floorplan -site $site \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
-source $platform/openRoad/make_tracks.tcl
+
+# Whether every SRAM pin on a horizontal layer lies on a track of it, with the SRAM flush with
+# the north core edge
+proc sram_pins_on_tracks {} {
+  set block [ord::get_db_block]
+  set core_top [[$block getCoreArea] yMax]
+  set masters {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { dict set masters [[$inst getMaster] getName] [$inst getMaster] }
+  }
+  foreach master [dict values $masters] {
+    set bottom [expr {$core_top - [$master getHeight]}]
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ne "SIGNAL"} continue
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          set layer [$box getTechLayer]
+          if {$layer eq "NULL" || [$layer getDirection] ne "HORIZONTAL"} continue
+          set grid [$block findTrackGrid $layer]
+          set y [expr {$bottom + ([$box yMin] + [$box yMax]) / 2}]
+          set on_track 0
+          for {set pattern 0} {$pattern < [$grid getNumGridPatternsY]} {incr pattern} {
+            lassign [$grid getGridPatternY $pattern] origin count step
+            if {($y - $origin) % $step == 0} { set on_track 1 }
+          }
+          if {!$on_track} { return 0 }
+        }
+      }
+    }
+  }
+  return 1
+}
+
+# The SRAMs sit flush with the north core edge, and the router enters their pins only along the
+# pins' own tracks, so the core takes the fewest extra rows that put every SRAM pin on one.
+while {1} {
+  set core_height [expr {$rows * $row_height}]
+  set die_width [expr {$core_width + 2 * $core_margin}]
+  set die_height [expr {$core_height + 2 * $core_margin}]
+  initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+  source $platform/openRoad/make_tracks.tcl
+  if {[sram_pins_on_tracks]} break
+  if {[incr extra_rows] > $max_extra_rows} { error "no core height up to $max_extra_rows more rows puts the SRAM pins on tracks" }
+  incr rows
+}
 puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
   $cell_area $macro_area $core_width $core_height $die_width $die_height]
 

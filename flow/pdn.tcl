@@ -33,7 +33,9 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # SRAMs: M5 straps across their M4 supply pins, joined to the core's M6
-define_pdn_grid -name sram -macro -cells {fakeram.*} -voltage_domains CORE -halo {0 0 0 0}
+# The core's M5 straps stop short of each SRAM's south edge, where the SRAM's own straps start,
+# to keep their ends apart.
+define_pdn_grid -name sram -macro -cells {fakeram.*} -voltage_domains CORE -halo $macro_grid_halo
 straps sram M5 $macro_m5_strap
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

@@ -12,6 +12,22 @@ unset_case_analysis [get_ports scan_en]
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design
+
+# Every port needs a buffer, an inverter or a register of its own between it and the logic.
+# Repair gives most of them one, and the rest get a buffer here.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV|SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+  }
+  if {!$bare} continue
+  insert_buffer -buffer_cell $port_buffer -net [get_nets [string map {\\ {}} [$net getName]]] \
+    -buffer_name port_buffer -net_name port_net
+}
+
 detailed_placement
 global_connect
 
@@ -24,4 +40,6 @@ save_stage place
 write_verilog $flow_dir/place/$design.v
 
 set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+set report_folder $flow_dir/place
 source [file join [file dirname [info script]] report.tcl]

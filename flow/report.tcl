@@ -1,7 +1,6 @@
-# Timing after placement at the slow corner, with placement parasitics
+# Timing, size and high-fanout reports of a stage, with the parasitics that the stage has set
 
-set reports $flow_dir/place
-estimate_parasitics -placement
+set reports $report_folder
 
 report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/worst_paths.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/hold_paths.txt
@@ -24,7 +23,7 @@ set slvt 0
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER)} [$master getName]]} continue
   incr cells
   if {[string match *_SL [$master getName]]} { incr slvt }
   set cell_area [expr {$cell_area + [to_microns [$master getWidth]] * [to_microns [$master getHeight]]}]

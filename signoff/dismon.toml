@@ -34,3 +34,7 @@ reason = "the flow swaps the flops for scan flops after the floorplan and stitch
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one root clock gate's domain to another"
+
+[[retimed]]
+registers = ["group.*", "winner.term_product"]
+reason = "synthesis joins equal bits of the group stage's cost, minimum and index registers and of the winner's product register, which the check can't pair by name; the equivalence check of the flow proves the placed netlist equal to the RTL, and equiv proves the final netlist equal to the synthesized one"

@@ -1,0 +1,139 @@
+# Clock tree: one tree from clk through the root gates, then repair at both corners
+
+set stage_corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+load_stage place
+read_constraints func
+set_estimates
+
+set block [ord::get_db_block]
+
+# The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the
+# registers. Their clock pins are taken off while the tree is built and hung on it afterwards.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  dict set sram_clocks [$inst getName] [$pin getNet]
+  $pin disconnect
+}
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+
+proc is_register {inst} { regexp {^(SDF|DFF)} [[$inst getMaster] getName] }
+proc is_clock_buffer {inst} { regexp {^BUF} [[$inst getMaster] getName] }
+
+# Nets of the tree below a net, through buffers only, that clock registers.
+proc register_leaves {net} {
+  set leaves {}
+  set clocks_registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      set clocks_registers 1
+    } elseif {[is_clock_buffer $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend leaves {*}[register_leaves [$output getNet]]
+        }
+      }
+    }
+  }
+  if {$clocks_registers} { lappend leaves $net }
+  return $leaves
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  error "[$net getName] has no driver"
+}
+
+# Arrival of the rising clock edge at a pin at the slow corner, midway between early and late
+proc clock_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "no clock arrival at $pin" }
+  expr {($early + $late) / 2.0}
+}
+
+# SRAM clocks. Every clock pin sits at the top of its SRAM, about 85 um from the nearest row, so
+# each SRAM gets a buffer of its own at the foot of its channel. The buffer is fed from the level
+# of its gated tree, near it, at which the SRAM's arrival comes closest to the registers' mean.
+estimate_parasitics -placement
+set register_arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[regexp {^(SDF|DFF)} [get_property [$pin instance] ref_name]]} { lappend register_arrivals [clock_arrival $pin] }
+}
+set mean_arrival [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+puts [format "Clock: mean register arrival %.1f ps at the slow corner" $mean_arrival]
+
+set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+dict for {name net} $sram_clocks {
+  set sram [$block findInst $name]
+  set pin [$sram findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  set nearest ""
+  foreach leaf [register_leaves $net] {
+    lassign [[driver_of $leaf] getAvgXY] found leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+  if {$nearest eq ""} { error "no register leaf under [$net getName] for $name" }
+
+  set buffer [odb::dbInst_create $block $sram_buffer_master "$name.clock_buffer"]
+  $buffer setLocation $x [expr {[[$sram getBBox] yMin] - [microns $macro_halo_south]}]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block "$name.clock"]
+  [$buffer findITerm Y] connect $output
+  $pin connect $output
+  set input [$buffer findITerm A]
+
+  # candidates from the leaf up to the root gate
+  set candidates {}
+  set level $nearest
+  while {1} {
+    lappend candidates $level
+    set driver [[driver_of $level] getInst]
+    if {![is_clock_buffer $driver]} break
+    set level [[$driver findITerm A] getNet]
+  }
+  set chosen ""
+  foreach candidate $candidates {
+    $input connect $candidate
+    estimate_parasitics -placement
+    set gap [expr {[clock_arrival [get_pins "[string map {\\ {}} $name]/clk"]] - $mean_arrival}]
+    if {$chosen eq "" || abs($gap) < abs($chosen_gap)} {
+      set chosen $candidate
+      set chosen_gap $gap
+    }
+    $input disconnect
+  }
+  $input connect $chosen
+  set_dont_touch [get_cells [string map {\\ {}} [$buffer getName]]]
+  puts [format "Clock: %s fed from %s, %+.1f ps from the mean" $name [$chosen getName] $chosen_gap]
+}
+detailed_placement
+
+# Port budgets now count from the tree's mean arrival. Repair frees scan_en, as placement did,
+# so that the shift paths get their hold buffers too.
+estimate_parasitics -placement
+read_constraints_after_tree func
+unset_case_analysis [get_ports scan_en]
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+global_connect
+
+check_placement -verbose -report_file_name $flow_dir/cts/check_placement.txt
+save_stage cts
+write_verilog $flow_dir/cts/$design.v
+
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+set report_folder $flow_dir/cts
+source [file join [file dirname [info script]] report.tcl]
+source scripts/clock_report.tcl
