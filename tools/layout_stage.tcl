@@ -13,5 +13,6 @@ check_run [dict get {
   final {clocked timed power_grid placement routed route_violations}
   eco {clocked timed power_grid placement routed route_violations}
   handoff {clocked timed}
+  handoff_sdc {clocked timed}
 } $stage]
 source $stage_script
