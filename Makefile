@@ -89,7 +89,7 @@ $(FLOW)/final/dismon.gds: $(FLOW)/final/dismon.odb flow/stream.py
 
 # hand-off views; each timing view is written in a session of its own
 HANDOFF := build/handoff
-handoff: $(addprefix $(HANDOFF)/dismon,.gds .lef .v .spef .sdc _ss.lib _ff.lib)
+handoff: $(addprefix $(HANDOFF)/dismon,.gds .lef .v .spef _func.sdc _shift.sdc _ss.lib _ff.lib)
 
 $(HANDOFF)/dismon_ss.lib: $(FLOW)/final/dismon.odb flow/handoff.tcl $(SDC)
 	mkdir -p $(@D)
@@ -98,6 +98,10 @@ $(HANDOFF)/dismon_ss.lib: $(FLOW)/final/dismon.odb flow/handoff.tcl $(SDC)
 $(HANDOFF)/dismon_ff.lib: $(FLOW)/final/dismon.odb flow/handoff.tcl $(SDC)
 	mkdir -p $(@D)
 	HANDOFF_CORNER=fast HANDOFF_DIR=$(HANDOFF) $(call layout_run,$(HANDOFF)/handoff_ff,flow/handoff.tcl)
+
+$(HANDOFF)/dismon_%.sdc: $(FLOW)/final/dismon.odb flow/handoff_sdc.tcl $(SDC)
+	mkdir -p $(@D)
+	HANDOFF_MODE=$* HANDOFF_DIR=$(HANDOFF) $(call layout_run,$(HANDOFF)/handoff_$*,flow/handoff_sdc.tcl)
 
 $(HANDOFF)/dismon.gds: $(FLOW)/final/dismon.gds
 	mkdir -p $(@D)
