@@ -14,6 +14,16 @@ rm -rf "$work" && mkdir -p "$work" || fail "can't make $work"
 
 # Simulation and power read one snapshot, since the flow may rewrite its outputs meanwhile.
 cp "$netlist" "$work/dismon.v" && cp "$def" "$work/dismon.def" || fail "can't copy the layout"
+# A routed layout has its extraction beside the DEF; a placed one is judged on estimates.
+spef="${def%.def}.spef"
+if [ -f "$spef" ]; then
+  cp "$spef" "$work/dismon.spef" || fail "can't copy $spef"
+  power_spef="$work/dismon.spef"
+  parasitics="extracted parasitics"
+else
+  power_spef=""
+  parasitics="placement parasitics"
+fi
 sources="$CELL_MODELS models/fakeram_256x128.sv models/fakeram7_256x32.sv $work/dismon.v tb/dismon_tb.sv"
 
 # workload run for its windows
@@ -53,17 +63,17 @@ done
 
 for window in busy idle; do
   POWER_DEF="$work/dismon.def" POWER_SAIF="$work/${window}_pins.saif" POWER_SCOPE=dismon_tb/dut \
-    POWER_RESULT="$work/$window.power" $POWER_TOOL scripts/window_power.tcl > "$work/${window}_power.log" 2>&1 &
+    POWER_RESULT="$work/$window.power" POWER_SPEF="$power_spef" $POWER_TOOL scripts/window_power.tcl > "$work/${window}_power.log" 2>&1 &
   eval ${window}_job=$!
 done
 wait $busy_job || fail "power of the busy window did not run ($work/busy_power.log)"
 wait $idle_job || fail "power of the idle window did not run ($work/idle_power.log)"
 
-python3 - "$work" "$limit_pct" <<'PYTHON'
+python3 - "$work" "$limit_pct" "$parasitics" <<'PYTHON'
 import json
 import sys
 
-work, limit = sys.argv[1], float(sys.argv[2])
+work, limit, parasitics = sys.argv[1], float(sys.argv[2]), sys.argv[3]
 figures = {}
 for window in ("busy", "idle"):
     try:
@@ -83,6 +93,6 @@ if figures["busy"][0] <= 0:
 ratio = 100.0 * figures["idle"][0] / figures["busy"][0]
 verdict = "PASS" if ratio <= limit else "FAIL"
 print(f"{verdict} check-power: idle standard-cell power {ratio:.1f}% of full load, at most {limit:g}% "
-      f"({figures['idle'][0] * 1e3:.3f} against {figures['busy'][0] * 1e3:.3f} mW; estimate, placement parasitics)")
+      f"({figures['idle'][0] * 1e3:.3f} against {figures['busy'][0] * 1e3:.3f} mW; SS corner, {parasitics})")
 sys.exit(0 if verdict == "PASS" else 1)
 PYTHON

@@ -21,10 +21,15 @@ read_def $def_file
 set ::dismon_mode func
 read_sdc constraints/dismon.sdc
 
-# Placement parasitics stand in until the layout is routed and extracted.
-source $platform/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
-estimate_parasitics -placement
+# The extracted parasitics of a routed layout; placement estimates stand in before routing.
+if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
+  read_spef $::env(POWER_SPEF)
+  set_propagated_clock [all_clocks]
+} else {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+}
 
 read_saif -scope $::env(POWER_SCOPE) $saif_file
 report_activity_annotation > $result.annotation.txt
