@@ -41,8 +41,8 @@ Parameters
 ``LANES`` was set from the trial synthesis. At 941 ps the placed block held
 31,828 standard cells at 16 lanes and 38,305 at 32 lanes, so 32 lanes comes
 nearer the requirements' estimate of 48,000 placed cells. The planned size is
-corrected to about 40,000 placed cells at 32 lanes, the clock tree and hold
-repair included, and the figure of the routed block replaces it. At 32 lanes
+corrected to the routed block's 42,142 standard cells at 32 lanes, the clock
+tree, scan and hold repair included (run r03), plus the eight SRAMs. At 32 lanes
 the block carries 265.6 Mpixel/s, twice the 132.8 Mpixel/s of the 16-lane
 plan, because the lane count was chosen for size and not for speed.
 
@@ -814,6 +814,48 @@ Every enable comes straight from a flop next to its gate. The enables are
 forced on during reset, so that every gated register sees clock edges
 while it is reset. ``scan_en`` drives the test enable of every gate.
 
+Clock tree
+----------
+
+One tree runs from ``clk``. The four root gates and their enable flops are
+held in a 12 x 4.32 um region at the clock pin, so the root buffer drives
+the gates and the free-clock registers, and each gate drives a tree of its
+own units. The tree is built from BUFx4, BUFx8 and BUFx12 buffers with a
+BUFx12 root, its wires estimated on M5 while it is built.
+
+The eight SRAM clock pins are taken off while the tree is built, because the
+tree builder would give them a tree of their own, clocked well ahead of the
+registers. Afterwards each SRAM gets a BUFx4 of its own at the foot of its
+channel, fed from the level of its own gated branch whose arrival comes
+nearest to the registers' mean arrival. Port budgets count from the mean
+arrival at the registers (see the interface specification), so the
+registers next to the ports must lie close to that mean.
+
+Measured on the routed and extracted block (run r03, the project's clock
+report, arrival midway between early and late):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Registers
+     - Insertion min / mean / max (ps)
+     - Spread (ps)
+     - Port registers, worst offset from the mean (ps)
+   * - SS
+     - 12,651
+     - 255.1 / 275.7 / 308.2
+     - 53.1
+     - 127 registers, -11.8
+   * - FF
+     - 12,651
+     - 146.7 / 160.2 / 181.2
+     - 34.5
+     - 127 registers, +10.0
+
+The port registers lie within the 30 ps of the mean that the port budgets
+allow at both corners.
+
 Floorplan
 =========
 
@@ -829,15 +871,20 @@ At 32 lanes this gives:
    * - Item
      - Value
    * - die
-     - 221.02 x 139.05 um
+     - 221.02 x 139.32 um
    * - core
-     - 218.86 x 136.89 um
+     - 218.86 x 137.16 um
    * - standard-cell area at synthesis
      - 6,105 um2
    * - macro area
      - 9,129 um2
    * - utilization after placement
-     - 55.8%
+     - 56% (run r03)
+   * - utilization routed
+     - 57% (run r03)
+
+The core has one row more than the area asks for, so that the macro row
+sits flush with the core's north edge on whole rows.
 
 The macros form one row along the north core edge, flush with it, so that
 no row above a macro is too short for a tap. From the west come the left
@@ -938,3 +985,38 @@ Scan
 Full scan, muxed D, with 16 chains from ``scan_in[15:0]`` to
 ``scan_out[15:0]`` enabled by ``scan_en``. The scan ports stand in the RTL
 with the outputs tied low and are rewired by the flow.
+
+The flow swaps every flop for its scan twin (SDFH, whose only output is
+inverted, so every stage of a chain inverts) and ties the test enable of
+every clock gate to ``scan_en``, so that all registers shift. After a first
+global placement it stitches by location: the flops are grouped by clock
+domain (the root gate that their clock passes, or the free clock), the
+domains taken in order of their mean x, and inside a domain in 10 um
+columns that run up and down in turn. The list is cut into 16 chains of
+nearly equal length. Where a chain passes from one domain to the next, a
+lockup latch (DLLx1, open while its clock is low, on the clock of the flop
+before it) stands between the two flops. ``scan_en`` gets a buffer tree
+from the placement's repair. In run r03 the chains hold 786 to 791 flops
+with 4 lockup latches, and a shift simulation of the final netlist passes
+through every chain.
+
+RTL freeze
+==========
+
+The RTL is frozen from the commit that adds this section, with the outline
+of run r03:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width x height (um)
+   * - die
+     - 221.02 x 139.32 (1.59:1)
+   * - core
+     - 218.86 x 137.16
+
+The core was sized for a starting utilization of 54% (see Floorplan). After
+the freeze an RTL change needs a reason from a report, a review or a failing
+test, named in its commit message, and a change that moves the outline
+needs the same.

@@ -5,7 +5,10 @@ Runs
 Each row is one flow run that decided something. Timing is at the SS corner
 (0.63 V, 100 C) with 5% OCV and the 28 ps setup uncertainty of the
 constraints. Until the clock tree is built, clocks are ideal and parasitics
-are estimated from placement, so those figures are estimates.
+are estimated from placement, so those figures are estimates. A routed run
+gives the sign-off command's figures from the extracted layout, with hold at
+the worse of SS and FF. ``runs/signoff.csv`` holds the figures that the
+last recorded sign-off run wrote (r03).
 
 .. list-table::
    :header-rows: 1
@@ -58,3 +61,15 @@ are estimated from placement, so those figures are estimates.
      - 7,500
      - 38,485
      - `r02 <r02-lanes-32.rst>`_
+   * - r03
+     - f561d11
+     - 32
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - +87.1
+     - 0
+     - +7.6
+     - 169 tracks over the adjusted capacity on 164 edges, none full
+     - 0
+     - 7,842
+     - 42,142
+     - `r03 <r03-routed-signoff.rst>`_
