@@ -8,7 +8,7 @@ export FLOW_DIR := $(FLOW)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := constraints/dismon.sdc
 
-.PHONY: all ci bench synth floorplan pdn scan place cts groute route final gds handoff signoff equivalence early check-floorplan clean-flow
+.PHONY: all ci bench synth floorplan pdn scan place cts groute route eco final gds handoff signoff equivalence early check-floorplan clean-flow
 .DELETE_ON_ERROR:
 
 all: place
@@ -73,7 +73,15 @@ $(FLOW)/route/dismon.odb: $(FLOW)/groute/dismon.odb flow/route.tcl flow/setup.tc
 	mkdir -p $(@D)
 	$(call layout_run,$(@D)/route,flow/route.tcl)
 
-$(FLOW)/final/dismon.odb: $(FLOW)/route/dismon.odb flow/final.tcl flow/report.tcl scripts/clock_report.tcl flow/setup.tcl flow/config.tcl $(SDC)
+# ECO on the routed database; it passes the database on unchanged when every path meets its target
+eco: $(FLOW)/eco/dismon.odb
+
+$(FLOW)/eco/dismon.odb: THREADS := $(ROUTE_THREADS)
+$(FLOW)/eco/dismon.odb: $(FLOW)/route/dismon.odb flow/eco.tcl flow/setup.tcl flow/config.tcl $(SDC)
+	mkdir -p $(@D)
+	$(call layout_run,$(@D)/eco,flow/eco.tcl)
+
+$(FLOW)/final/dismon.odb: $(FLOW)/eco/dismon.odb flow/final.tcl flow/report.tcl scripts/clock_report.tcl flow/setup.tcl flow/config.tcl $(SDC)
 	mkdir -p $(@D)
 	$(call layout_run,$(@D)/final,flow/final.tcl)
 

@@ -934,7 +934,16 @@ east edge, all below the macro row on M4. ``clk``, ``rst_n``, ``scan_en``,
 ``scan_in`` and ``scan_out`` sit within 12 um of the middle of the south
 edge on M5.
 
-Signals route on M2 to M7. M8 and M9 carry only power.
+Signals route on M2 to M7 (M1 holds only the cells' pins and rails). M8 and
+M9 carry only power. The kit has no antenna rules in its technology or cell
+LEFs, so the flow runs no antenna repair and there is nothing to check.
+
+After detailed routing an ECO stage judges timing on the routed extraction
+at SS and FF. Where a path misses, it repairs setup and hold with buffers
+and sizing, legalises only the new and resized cells, removes the wires of
+every net whose cells changed and routes those nets again. Where every path
+meets its target, the routed database passes to the fill stage unchanged.
+The targets are 0 ps of setup and hold slack unless a run sets others.
 
 Power grid
 ----------

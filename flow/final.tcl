@@ -1,8 +1,8 @@
-# Final: filler cells, supply connections, database, DEF, netlist and abstract, then extracted timing
+# Final (after the ECO stage): filler cells, supply connections, database, DEF, netlist and abstract, then extracted timing
 
 set stage_corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
-load_stage route
+load_stage eco
 read_constraints_after_tree func
 set_estimates
 

@@ -13,6 +13,7 @@ detailed_route -output_drc $flow_dir/route/violations.txt -bottom_routing_layer 
 # Extraction drops the router's patches, so the database is written before it.
 save_stage route
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+write_spef $flow_dir/route/$design.spef
 set channel [open $flow_dir/route/summary.txt w]
 puts $channel [timing_line "extracted"]
 close $channel
