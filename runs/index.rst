@@ -73,3 +73,15 @@ last recorded sign-off run wrote (r03).
      - 7,842
      - 42,142
      - `r03 <r03-routed-signoff.rst>`_
+   * - r04
+     - e80bb20
+     - 32
+     - GDS through the ECO stage (no repair needed), whole sign-off (SIGNOFF PASS, record compared)
+     - +87.1
+     - 0
+     - +7.6
+     - as r03
+     - 0
+     - 7,842
+     - 42,142
+     - `r04 <r04-eco-stage.rst>`_
