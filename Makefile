@@ -8,7 +8,7 @@ export FLOW_DIR := $(FLOW)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := constraints/dismon.sdc
 
-.PHONY: all ci bench synth floorplan pdn scan place cts groute route eco final gds handoff signoff equivalence early check-floorplan clean-flow
+.PHONY: all ci bench synth floorplan pdn scan place cts groute route eco final gds handoff signoff equivalence equivalence-final early check-floorplan clean-flow
 .DELETE_ON_ERROR:
 
 all: place
@@ -127,13 +127,18 @@ equivalence: $(FLOW)/place/dismon.odb
 	$(equivalence_job) $(FLOW)/equivalence $(FLOW)/place/dismon.v $(FLOW)/synth/hints $(RTL_FILES)
 	$(call equivalence_run,$(realpath $(FLOW))/equivalence)
 
+# the same proof on the final netlist, with the clock tree, hold buffers and scan chains
+equivalence-final: $(FLOW)/final/dismon.odb
+	$(equivalence_job) $(FLOW)/equivalence_final $(FLOW)/final/dismon.v $(FLOW)/synth/hints $(RTL_FILES)
+	$(call equivalence_run,$(realpath $(FLOW))/equivalence_final)
+
 early: $(FLOW)/place/dismon.odb
 	signoff run signoff/dismon.toml --early $(FLOW)/place/dismon.def
 
 # Whole sign-off: every stage from the sources to GDS and the hand-off views, then every check
 # of the configuration in both modes
 # The whole sign-off, then the project's own checks; both run even when the first fails.
-signoff: $(FLOW)/final/dismon.gds $(FLOW)/final/dismon.png handoff
+signoff: $(FLOW)/final/dismon.gds $(FLOW)/final/dismon.png handoff equivalence-final
 	status=0; signoff run signoff/dismon.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
