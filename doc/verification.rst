@@ -435,6 +435,30 @@ more than 2047 lines) and its handling of a line cut short by a frame
 close, which only a stream that breaks the interface rules reaches.
 
 
+Netlists and equivalence
+========================
+
+The sign-off command runs the twelve runs of this bench on the synthesized
+and on the final netlist, each from three random start states and from all
+ones. In runs r03 and r04 all 24 passed, with the latency of 13 cycles on
+both netlists.
+
+The flow proves the placed netlist (``make equivalence``, in CI) and the
+final netlist (``make equivalence-final``, in ``make signoff``) equal to the
+RTL, with ``scan_en`` held at 0 and the scan outputs left out. The final
+netlist proved equal in run r04. A copy of that netlist with one AND gate
+of the configuration unit changed to an OR gate was reported not
+equivalent, so the proof does fail on a bad netlist. The sign-off command's
+own comparison of the final netlist with the RTL leaves 554 of its compare
+points to random simulation, because synthesis joins equal bits of the
+lanes' popcount quarters; this proof does not depend on pairing them.
+
+The project's own checks of the final netlist are the four-state run from
+reset (no control output unknown after reset), the scan shift through all
+16 chains, the share of gated flops and of SLVT cells, the starting
+utilization and the idle power. Each was seen to fail on a bad input when
+it was written; their figures for the final netlist are in run r03.
+
 What is not tested
 ==================
 
@@ -449,8 +473,5 @@ What is not tested
   packet.
 * The bench at 16 lanes. ``K``, ``P`` and the generator's lane count are
   set for 32.
-* Netlists. The sign-off command runs this bench on the synthesized and
-  final netlists from random and all-ones start states, which was not run
-  here.
-* Scan shift and the four-state check after reset, which have their own
-  scripts, and power, which is measured from the workload run's activity.
+* Scan shift, the four-state check after reset and idle power are not
+  part of the bench; they have their own scripts (below).
