@@ -446,7 +446,7 @@ both netlists.
 The flow proves the placed netlist (``make equivalence``, in CI) and the
 final netlist (``make equivalence-final``, in ``make signoff``) equal to the
 RTL, with ``scan_en`` held at 0 and the scan outputs left out. The final
-netlist proved equal in run r04. A copy of that netlist with one AND gate
+netlist of run r04 proved equal. A copy of that netlist with one AND gate
 of the configuration unit changed to an OR gate was reported not
 equivalent, so the proof does fail on a bad netlist. The sign-off command's
 own comparison of the final netlist with the RTL leaves 554 of its compare
