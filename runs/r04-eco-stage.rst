@@ -87,3 +87,16 @@ on the same final layout, each with an output folder of its own
 
 How far the three draws overlap was not measured, so up to 195 windows are
 checked and at least 127 are not.
+
+From a clean checkout
+=====================
+
+A fresh clone of commit 30a903a, with an empty build folder, ran
+``make signoff`` at 4 threads: every stage from synthesis to GDS and the
+hand-off views, the final netlist's equivalence proof (equivalent), the
+whole sign-off and the own checks, in 30 minutes. It ended
+``SIGNOFF PASS dismon: 28 passed``, with the record check passed against
+``runs/signoff.csv``; the lock check had no locked copy to compare in that
+folder and did not apply there. The own checks passed with the figures
+above. ``.ci/run`` on another fresh clone of the same commit, with an empty
+home folder, passed in 7 minutes.
