@@ -64,9 +64,10 @@ output_ns = [0.0, 0.470]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
+# 1.0625 GHz x 32 lanes / 128 candidates
 [[goal]]
 figure = "bench_mpixel_per_s"
-min = 132.8
+min = 265.6
 
 [[goal]]
 figure = "bench_min_latency_min_cycles"
@@ -75,3 +76,8 @@ min = 13
 [[goal]]
 figure = "bench_max_latency_max_cycles"
 max = 13
+
+# outline frozen with the RTL: die 221.02 x 139.32 um
+[[goal]]
+figure = "die_area_um2"
+max = 30793
