@@ -222,11 +222,16 @@ foreach {eye prefix} $eye_units {
   set insts [unit_instances $prefix]
   set y0 [expr {$band_top - [strip_depth $insts [expr {$x1 - $x0}]]}]
   guide $prefix $insts [list $x0 $y0 $x1 $band_top]
+  lappend strip_boxes [list $x0 $y0 $x1 $band_top]
   set strips_bottom [expr {min($strips_bottom, $y0)}]
 }
+set front_bottom $strips_bottom
 set insts [unit_instances $histogram_units]
-set y0 [expr {$band_top - [strip_depth $insts [expr {$core_x1 - $histogram_west}]]}]
-guide histogram $insts [list $histogram_west $y0 $core_x1 $band_top]
+# The histogram's strip runs west under the gap between the SRAM rows too, so that it is as
+# shallow as the front ends' and leaves the lane columns below it their full height.
+set y0 [expr {$band_top - [strip_depth $insts [expr {$core_x1 - $line_row_east}]]}]
+guide histogram $insts [list $line_row_east $y0 $core_x1 $band_top]
+lappend strip_boxes [list $line_row_east $y0 $core_x1 $band_top]
 set strips_bottom [expr {min($strips_bottom, $y0)}]
 
 # input at the west edge and output at the east edge, beside their pins
@@ -237,26 +242,34 @@ set insts [unit_instances $east_units]
 set east_edge [expr {$core_x1 - [strip_depth $insts [expr {$strips_bottom - $core_y0}]]}]
 guide output $insts [list $east_edge $core_y0 $core_x1 $strips_bottom]
 
-# Lanes side by side in the folded order 0, 15, 1, 14 .. so that ring neighbours are at
+# Lanes side by side in the folded order 0, 31, 1, 30 .. so that ring neighbours are at
 # most two pitches apart.
 set lanes {}
 foreach inst [$block getInsts] {
   if {[regexp $lane_pattern [$inst getName] -> lane]} { dict lappend lanes $lane $inst }
 }
+
 set lane_count [dict size $lanes]
 if {$lane_count < 2 || $lane_count % 2} { error "found $lane_count lanes by the pattern $lane_pattern" }
 set folded {}
 for {set k 0} {$k < $lane_count / 2} {incr k} { lappend folded $k [expr {$lane_count - 1 - $k}] }
 set lane_area [cells_area [concat {*}[dict values $lanes]]]
 lassign $root_gate_box root_width root_depth
-set array_bottom [expr {$core_y0 + $root_depth}]
-set array_height [expr {$strips_bottom - $array_bottom}]
-set array_width [expr {min($lane_area / $lane_density / $array_height, $east_edge - $west_edge)}]
+set clock_x [to_microns [[[lindex [[$block findBTerm clk] getBPins] 0] getBBox] xMin]]
+set root_box [list [expr {$clock_x - $root_width / 2}] $core_y0 [expr {$clock_x + $root_width / 2}] [expr {$core_y0 + $root_depth}]]
+
+# The array is a band across the whole width between the input and output units, halfway up
+# the free rows, with the window's ring words above and below it. The ring's 50-bit words then
+# enter their lanes on the vertical layers over the band's long edges, where a narrow, tall
+# array drew them all through its two short edges on the horizontal layers.
+set array_width [expr {$east_edge - $west_edge}]
 set pitch [expr {floor($array_width / $lane_count / $site_width) * $site_width}]
-set x [snap [expr {$middle - $pitch * $lane_count / 2}] $site_width]
-set x [expr {min(max($x, $west_edge), $east_edge - $pitch * $lane_count)}]
+set array_height [expr {$lane_area / $lane_density / ($pitch * $lane_count)}]
+set array_bottom [snap [expr {($core_y0 + $front_bottom - $array_height) / 2}] $row_height]
+set array_top [expr {$array_bottom + $array_height}]
+set x [snap [expr {($west_edge + $east_edge - $pitch * $lane_count) / 2}] $site_width]
 foreach lane $folded {
-  guide lane_$lane [dict get $lanes $lane] [list $x $array_bottom [expr {$x + $pitch}] $strips_bottom]
+  guide lane_$lane [dict get $lanes $lane] [list $x $array_bottom [expr {$x + $pitch}] $array_top]
   set x [expr {$x + $pitch}]
 }
 
@@ -275,8 +288,6 @@ foreach iterm [$clock_net getITerms] {
     if {[$driver isOutputSignal]} { lappend root_cells [$driver getInst] }
   }
 }
-set clock_x [to_microns [[[lindex [[$block findBTerm clk] getBPins] 0] getBBox] xMin]]
-guide root_gates $root_cells \
-  [list [expr {$clock_x - $root_width / 2}] $core_y0 [expr {$clock_x + $root_width / 2}] [expr {$core_y0 + $root_depth}]]
+guide root_gates $root_cells $root_box
 
 save_stage floorplan

@@ -10,12 +10,18 @@ set_estimates
 unset_case_analysis [get_ports scan_en]
 
 global_placement -timing_driven -density $place_density
+
+# The guides shape global placement only. Repair and hold buffers join no guide, so the guides
+# go now, and legalization and every later repair may use the room beside each unit.
+set block [ord::get_db_block]
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+
 estimate_parasitics -placement
 repair_design
 
 # Every port needs a buffer, an inverter or a register of its own between it and the logic.
 # Repair gives most of them one, and the rest get a buffer here.
-set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} continue
