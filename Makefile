@@ -60,11 +60,11 @@ groute: $(FLOW)/groute/dismon.odb
 route: $(FLOW)/route/dismon.odb
 final: $(FLOW)/final/dismon.odb $(FLOW)/final/dismon.png
 
-$(FLOW)/cts/dismon.odb: $(FLOW)/place/dismon.odb flow/cts.tcl flow/report.tcl scripts/clock_report.tcl flow/setup.tcl flow/config.tcl $(SDC)
+$(FLOW)/cts/dismon.odb: $(FLOW)/place/dismon.odb flow/cts.tcl flow/report.tcl flow/hold_report.tcl scripts/clock_report.tcl flow/setup.tcl flow/config.tcl $(SDC)
 	mkdir -p $(@D)
 	$(call layout_run,$(@D)/cts,flow/cts.tcl)
 
-$(FLOW)/groute/dismon.odb: $(FLOW)/cts/dismon.odb flow/groute.tcl flow/report.tcl flow/setup.tcl flow/config.tcl $(SDC)
+$(FLOW)/groute/dismon.odb: $(FLOW)/cts/dismon.odb flow/groute.tcl flow/report.tcl flow/hold_report.tcl flow/setup.tcl flow/config.tcl $(SDC)
 	mkdir -p $(@D)
 	$(call layout_run,$(@D)/groute,flow/groute.tcl)
 
@@ -81,7 +81,7 @@ $(FLOW)/eco/dismon.odb: $(FLOW)/route/dismon.odb flow/eco.tcl flow/setup.tcl flo
 	mkdir -p $(@D)
 	$(call layout_run,$(@D)/eco,flow/eco.tcl)
 
-$(FLOW)/final/dismon.odb: $(FLOW)/eco/dismon.odb flow/final.tcl flow/report.tcl scripts/clock_report.tcl flow/setup.tcl flow/config.tcl $(SDC)
+$(FLOW)/final/dismon.odb: $(FLOW)/eco/dismon.odb flow/final.tcl flow/report.tcl flow/hold_report.tcl scripts/clock_report.tcl flow/setup.tcl flow/config.tcl $(SDC)
 	mkdir -p $(@D)
 	$(call layout_run,$(@D)/final,flow/final.tcl)
 

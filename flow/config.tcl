@@ -36,13 +36,13 @@ set south_pin_span 24.0
 # placement guidance, by the first part of instance names
 set lane_pattern {^lanes\\?\[(\d+)\\?\]}
 set lane_total 32
-set lane_density 0.45
+set lane_density 0.35
 set west_units {input_unit configuration}
 set east_units {output_unit monitor}
 set eye_units {left left_front right right_front}
 set histogram_units {histogram}
 set unit_density 0.5
-set root_gate_box {12.0 4.32}
+set root_gate_box {8.0 2.16}
 
 # power grid
 set rail_width 0.018
@@ -76,7 +76,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 25
 set sram_clock_buffer BUFx4_ASAP7_75t_L
 set setup_margin 10
-set hold_margin 10
+set hold_margin 4
 
 # routing and fill
 set min_routing_layer M2

@@ -119,6 +119,147 @@ dict for {name net} $sram_clocks {
 }
 detailed_placement
 
+# Scan chains again, leaf by leaf. They were stitched by location before the tree existed, so
+# most hops ran between flops on different leaf nets, and each such hop, with no logic in it,
+# took hold buffers for the skew between its two leaves. Inside each stretch of a chain between
+# lockup latches the flops are now taken one leaf at a time, the leaves and the flops of a leaf
+# each in the order of a walk to the nearest one not yet taken, so a chain changes leaf only
+# where it passes from one leaf to the next.
+proc is_repeater {inst} { regexp {^(BUF|INV)} [[$inst getMaster] getName] }
+
+# The pin on a net through which the chain goes on: a scan input, a lockup latch's D, a
+# repeater that leads to one of those, or the scan output port.
+proc chain_exit {net} {
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} { return [list $bterm port $bterm] }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} { return [list $iterm flop $inst] }
+    if {[string match DLL* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} { return [list $iterm latch $inst] }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![is_repeater [$iterm getInst]]} continue
+    foreach output [[$iterm getInst] getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      set found [chain_exit [$output getNet]]
+      if {$found ne ""} { return [list $iterm {*}[lrange $found 1 end]] }
+    }
+  }
+  return ""
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] eq "NULL"} { $iterm connect [odb::dbNet_create [ord::get_db_block] "[$inst getName].$pin"] }
+  $iterm getNet
+}
+
+proc location {inst} {
+  lassign [$inst getLocation] x y
+  list $x $y
+}
+
+proc distance {a b} { expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])} }
+
+# Walk from a point through a list of {item point}, always to the nearest item not yet taken.
+proc nearest_walk {start entries} {
+  set order {}
+  set here $start
+  while {[llength $entries]} {
+    set best 0
+    for {set i 1} {$i < [llength $entries]} {incr i} {
+      if {[distance $here [lindex $entries $i 1]] < [distance $here [lindex $entries $best 1]]} { set best $i }
+    }
+    lappend order [lindex $entries $best 0]
+    set here [lindex $entries $best 1]
+    set entries [lreplace $entries $best $best]
+  }
+  return $order
+}
+
+proc restitch {flops entry_net entry_point exit_pin exit_kind exit_inst} {
+  set by_leaf {}
+  foreach flop $flops { dict lappend by_leaf [[$flop findITerm CLK] getNet] $flop }
+  set leaves {}
+  dict for {leaf members} $by_leaf {
+    set x 0
+    set y 0
+    foreach flop $members { lassign [location $flop] fx fy; incr x $fx; incr y $fy }
+    lappend leaves [list $leaf [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]]
+  }
+  set order {}
+  set here $entry_point
+  foreach leaf [nearest_walk $entry_point $leaves] {
+    set members [lmap flop [dict get $by_leaf $leaf] { list $flop [location $flop] }]
+    set walk [nearest_walk $here $members]
+    lappend order {*}$walk
+    set here [location [lindex $walk end]]
+  }
+
+  foreach flop $flops { [$flop findITerm SI] disconnect }
+  set link $entry_net
+  foreach flop $order {
+    [$flop findITerm SI] connect $link
+    set link [output_net $flop QN]
+  }
+  set last [lindex $order end]
+  $exit_pin disconnect
+  $exit_pin connect $link
+  if {$exit_kind eq "latch"} {
+    [$exit_inst findITerm CLK] disconnect
+    [$exit_inst findITerm CLK] connect [[$last findITerm CLK] getNet]
+    $exit_inst setLocation {*}[location $last]
+  }
+}
+
+set restitched 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set net [$scan_in getNet]
+  set entry_net $net
+  set box [[lindex [$scan_in getBPins] 0] getBBox]
+  set entry_point [list [$box xMin] [$box yMin]]
+  set flops {}
+  while {1} {
+    set found [chain_exit $net]
+    if {$found eq ""} { error "scan chain $chain breaks after [llength $flops] flops at [$net getName]" }
+    lassign $found pin kind inst
+    if {$kind eq "flop"} {
+      if {![llength $flops]} { set entry_net [[$inst findITerm SI] getNet] }
+      lappend flops $inst
+      set net [[$inst findITerm QN] getNet]
+      continue
+    }
+    if {[llength $flops]} {
+      restitch $flops $entry_net $entry_point $pin $kind $inst
+      incr restitched [llength $flops]
+    }
+    if {$kind eq "port"} break
+    set flops {}
+    set entry_point [location $inst]
+    set net [[$inst findITerm Q] getNet]
+  }
+}
+
+# repeaters that no longer drive anything
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![is_repeater $inst]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && ![llength [$net getBTerms]] && [llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      set removed 1
+    }
+  }
+}
+puts "Scan: $restitched flops restitched by clock leaf"
+detailed_placement
+
 # Port budgets now count from the tree's mean arrival. Repair frees scan_en, as placement did,
 # so that the shift paths get their hold buffers too.
 estimate_parasitics -placement
@@ -137,3 +278,4 @@ estimate_parasitics -placement
 set report_folder $flow_dir/cts
 source [file join [file dirname [info script]] report.tcl]
 source scripts/clock_report.tcl
+source [file join [file dirname [info script]] hold_report.tcl]

@@ -24,3 +24,4 @@ write_spef $flow_dir/final/$design.spef
 set report_folder $flow_dir/final
 source [file join [file dirname [info script]] report.tcl]
 source scripts/clock_report.tcl
+source [file join [file dirname [info script]] hold_report.tcl]

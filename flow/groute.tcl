@@ -35,3 +35,4 @@ puts $channel [join $summary \n]
 close $channel
 set report_folder $flow_dir/groute
 source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] hold_report.tcl]
