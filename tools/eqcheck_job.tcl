@@ -36,6 +36,10 @@ regsub {output\s+\[15:0\]\s+scan_out\s*;} $text {wire [15:0] scan_out;} text
 set pattern {DLLx1_ASAP7_75t_L\s+(\S+)\s*\(\s*\.CLK\(([^()]*)\)\s*,\s*\.D\(([^()]*)\)\s*,\s*\.Q\(([^()]*)\)\s*\);}
 regsub -all $pattern $text {assign \4 = \3;} text
 if {[regexp {DLLx1_ASAP7_75t_L} $text]} { error "a lockup latch in $netlist is not in the expected form" }
+# Scan inputs likewise: with scan_en at 0 every scan flop takes D, so the copy ties SI to 0.
+# On the layout of run r05 the checker's search for a relation between the registers got lost
+# in the chains' wiring and gave no answer, and with the inputs tied it found one at once.
+regsub -all {\.SI\([^()]*\)} $text {.SI(1'b0)} text
 set channel [open $work/in/net.v w]
 puts -nonewline $channel $text
 close $channel
