@@ -127,25 +127,22 @@ detailed_placement
 # where it passes from one leaf to the next.
 proc is_repeater {inst} { regexp {^(BUF|INV)} [[$inst getMaster] getName] }
 
-# The pin on a net through which the chain goes on: a scan input, a lockup latch's D, a
-# repeater that leads to one of those, or the scan output port.
+# Where the chain goes on from a net: the next flop, a lockup latch or the scan output port,
+# found directly or through repeaters, with the scan input, latch input or port itself.
 proc chain_exit {net} {
   foreach bterm [$net getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} { return [list $bterm port $bterm] }
+    if {[string match scan_out* [$bterm getName]]} { return [list port $bterm $bterm] }
   }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "SI"} { return [list $iterm flop $inst] }
-    if {[string match DLL* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} { return [list $iterm latch $inst] }
+    if {[[$iterm getMTerm] getName] eq "SI"} { return [list flop $inst $iterm] }
+    if {[string match DLL* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} { return [list latch $inst $iterm] }
   }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal] || ![is_repeater [$iterm getInst]]} continue
-    foreach output [[$iterm getInst] getITerms] {
-      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-      set found [chain_exit [$output getNet]]
-      if {$found ne ""} { return [list $iterm {*}[lrange $found 1 end]] }
-    }
+    set found [chain_exit [[[$iterm getInst] findITerm Y] getNet]]
+    if {$found ne ""} { return $found }
   }
   return ""
 }
@@ -179,7 +176,9 @@ proc nearest_walk {start entries} {
   return $order
 }
 
-proc restitch {flops entry_net entry_point exit_pin exit_kind exit_inst} {
+# The chain's repeaters may also drive logic, so the stretch's new last flop reaches the latch
+# directly, and the scan output through a port buffer of its own.
+proc restitch {chain flops entry_net entry_point exit_kind exit_pin} {
   set by_leaf {}
   foreach flop $flops { dict lappend by_leaf [[$flop findITerm CLK] getNet] $flop }
   set leaves {}
@@ -205,12 +204,24 @@ proc restitch {flops entry_net entry_point exit_pin exit_kind exit_inst} {
     set link [output_net $flop QN]
   }
   set last [lindex $order end]
-  $exit_pin disconnect
-  $exit_pin connect $link
   if {$exit_kind eq "latch"} {
-    [$exit_inst findITerm CLK] disconnect
-    [$exit_inst findITerm CLK] connect [[$last findITerm CLK] getNet]
-    $exit_inst setLocation {*}[location $last]
+    set latch [$exit_pin getInst]
+    $exit_pin disconnect
+    $exit_pin connect $link
+    [$latch findITerm CLK] disconnect
+    [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+    $latch setLocation {*}[location $last]
+  } else {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::port_buffer] "scan_out_buffer_$chain"]
+    set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
+    [$buffer findITerm A] connect $link
+    [$buffer findITerm Y] connect $port_net
+    $exit_pin disconnect
+    $exit_pin connect $port_net
+    set box [[lindex [$exit_pin getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [expr {[$box yMax] + [microns 1.0]}]
+    $buffer setPlacementStatus PLACED
   }
 }
 
@@ -218,28 +229,25 @@ set restitched 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set net [$scan_in getNet]
-  set entry_net $net
   set box [[lindex [$scan_in getBPins] 0] getBBox]
   set entry_point [list [$box xMin] [$box yMin]]
   set flops {}
   while {1} {
     set found [chain_exit $net]
     if {$found eq ""} { error "scan chain $chain breaks after [llength $flops] flops at [$net getName]" }
-    lassign $found pin kind inst
+    lassign $found kind stage pin
     if {$kind eq "flop"} {
-      if {![llength $flops]} { set entry_net [[$inst findITerm SI] getNet] }
-      lappend flops $inst
-      set net [[$inst findITerm QN] getNet]
+      if {![llength $flops]} { set entry_net [$pin getNet] }
+      lappend flops $stage
+      set net [[$stage findITerm QN] getNet]
       continue
     }
-    if {[llength $flops]} {
-      restitch $flops $entry_net $entry_point $pin $kind $inst
-      incr restitched [llength $flops]
-    }
+    restitch $chain $flops $entry_net $entry_point $kind $pin
+    incr restitched [llength $flops]
     if {$kind eq "port"} break
     set flops {}
-    set entry_point [location $inst]
-    set net [[$inst findITerm Q] getNet]
+    set entry_point [location $stage]
+    set net [[$stage findITerm Q] getNet]
   }
 }
 
