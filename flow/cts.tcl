@@ -93,15 +93,18 @@ dict for {name net} $sram_clocks {
   $pin connect $output
   set input [$buffer findITerm A]
 
-  # candidates from the leaf up to the root gate
+  # Candidates from the leaf up to the first buffer below the root gate. The gate's own output
+  # net is left out: a wire from the clock pin up to an SRAM's channel there loads the whole
+  # branch, and in run r05 it made every front-end register 80 ps later than the mean.
   set candidates {}
   set level $nearest
   while {1} {
-    lappend candidates $level
     set driver [[driver_of $level] getInst]
     if {![is_clock_buffer $driver]} break
+    lappend candidates $level
     set level [[$driver findITerm A] getNet]
   }
+  if {![llength $candidates]} { lappend candidates $nearest }
   set chosen ""
   foreach candidate $candidates {
     $input connect $candidate
@@ -176,9 +179,24 @@ proc nearest_walk {start entries} {
   return $order
 }
 
+# The flops next to the scan ports are port registers, whose clock must arrive near the mean:
+# the leaf whose arrival is nearest the mean takes that end of the chain.
+proc leaf_nearest_mean {by_leaf} {
+  set best ""
+  dict for {leaf members} $by_leaf {
+    set name [string map {\\ {}} [[lindex $members 0] getName]]
+    set gap [expr {abs([clock_arrival [get_pins $name/CLK]] - $::mean_arrival)}]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $leaf
+      set best_gap $gap
+    }
+  }
+  return $best
+}
+
 # The chain's repeaters may also drive logic, so the stretch's new last flop reaches the latch
 # directly, and the scan output through a port buffer of its own.
-proc restitch {chain flops entry_net entry_point exit_kind exit_pin} {
+proc restitch {chain flops entry_net entry_point entry_kind exit_kind exit_pin} {
   set by_leaf {}
   foreach flop $flops { dict lappend by_leaf [[$flop findITerm CLK] getNet] $flop }
   set leaves {}
@@ -188,9 +206,17 @@ proc restitch {chain flops entry_net entry_point exit_kind exit_pin} {
     foreach flop $members { lassign [location $flop] fx fy; incr x $fx; incr y $fy }
     lappend leaves [list $leaf [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]]
   }
+  set first {}
+  set last {}
+  if {$entry_kind eq "port"} { set first [leaf_nearest_mean $by_leaf] }
+  if {$exit_kind eq "port"} { set last [leaf_nearest_mean [dict remove $by_leaf {*}$first]] }
+  if {$last eq ""} { set last {} }
+  set middle [lsearch -all -inline -not -index 0 -exact [lsearch -all -inline -not -index 0 -exact $leaves $first] $last]
+  set walk [nearest_walk $entry_point $middle]
+  set leaf_order [concat $first $walk $last]
   set order {}
   set here $entry_point
-  foreach leaf [nearest_walk $entry_point $leaves] {
+  foreach leaf $leaf_order {
     set members [lmap flop [dict get $by_leaf $leaf] { list $flop [location $flop] }]
     set walk [nearest_walk $here $members]
     lappend order {*}$walk
@@ -231,6 +257,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set net [$scan_in getNet]
   set box [[lindex [$scan_in getBPins] 0] getBBox]
   set entry_point [list [$box xMin] [$box yMin]]
+  set entry_kind port
   set flops {}
   while {1} {
     set found [chain_exit $net]
@@ -242,10 +269,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       set net [[$stage findITerm QN] getNet]
       continue
     }
-    restitch $chain $flops $entry_net $entry_point $kind $pin
+    restitch $chain $flops $entry_net $entry_point $entry_kind $kind $pin
     incr restitched [llength $flops]
     if {$kind eq "port"} break
     set flops {}
+    set entry_kind latch
     set entry_point [location $stage]
     set net [[$stage findITerm Q] getNet]
   }
