@@ -818,7 +818,7 @@ Clock tree
 ----------
 
 One tree runs from ``clk``. The four root gates and their enable flops are
-held in a 12 x 4.32 um region at the clock pin, so the root buffer drives
+held in an 8 x 2.16 um region at the clock pin, so the root buffer drives
 the gates and the free-clock registers, and each gate drives a tree of its
 own units. The tree is built from BUFx4, BUFx8 and BUFx12 buffers with a
 BUFx12 root, its wires estimated on M5 while it is built.
@@ -831,7 +831,7 @@ nearest to the registers' mean arrival. Port budgets count from the mean
 arrival at the registers (see the interface specification), so the
 registers next to the ports must lie close to that mean.
 
-Measured on the routed and extracted block (run r03, the project's clock
+Measured on the routed and extracted block (run r05, the project's clock
 report, arrival midway between early and late):
 
 .. list-table::
@@ -844,17 +844,20 @@ report, arrival midway between early and late):
      - Port registers, worst offset from the mean (ps)
    * - SS
      - 12,651
-     - 255.1 / 275.7 / 308.2
-     - 53.1
-     - 127 registers, -11.8
+     - 271.9 / 289.6 / 313.9
+     - 41.9
+     - 127 registers, -17.7
    * - FF
      - 12,651
-     - 146.7 / 160.2 / 181.2
-     - 34.5
-     - 127 registers, +10.0
+     - 157.6 / 165.7 / 183.8
+     - 26.3
+     - 127 registers, -7.9
 
 The port registers lie within the 30 ps of the mean that the port budgets
-allow at both corners.
+allow at both corners. Each SRAM's buffer is fed from the first buffer below
+its root gate or from a level further down, never from the gate's own
+output: in run r05 a wire from there to three SRAM channels loaded the whole
+front-end branch and spread the arrivals over 118 ps.
 
 Floorplan
 =========
@@ -897,7 +900,7 @@ they could not carry a tap. Taps stand every 25 um, within the kit's 30 um.
 
 The logic fills the band south of the macro row and the area east of the
 line SRAMs, in data-flow order from west to east. Placement regions hold
-each unit near its data:
+each unit near its data during global placement:
 
 .. list-table::
    :header-rows: 1
@@ -913,21 +916,31 @@ each unit near its data:
      - strips directly below their own three SRAMs
    * - lanes
      - 32 lanes, west to east in the order 0, 31, 1, 30 ... 15, 16
-     - middle of the south band
+     - a band across the south band's whole width, halfway up
    * - histogram
      - histogram
-     - strip below its SRAMs
+     - strip below its SRAMs and the gap west of them
    * - output
      - output, monitor
      - east edge, beside the ``m_axis`` pins
    * - root gates
      - the four root clock gates and their enable flops
-     - 12 x 4.3 um at the clock pin
+     - 8 x 2.16 um at the clock pin
 
 The lane order folds the ring so that lane ``j`` and its neighbour
 ``j + 1`` (and lane 31 and lane 0) are at most two lane pitches apart, and
-only two ring links cross any vertical cut of the array. The window and the
-group stage have no region and settle between the lanes and the front ends.
+only two ring links cross any vertical cut of the array. The lane band is
+5.4 um a lane wide and about 14 um high, with the window's ring words above
+and below it, so that the 50-bit words enter their lanes over the band's
+long edges on the vertical layers. In runs r03 and r04 the lanes stood in a
+narrow array of 56 x 35 um with the ring words on both sides, and the words
+crowded through its two short edges on the horizontal layers, where global
+routing left 164 edges over their adjusted capacity (see the run record of
+r05). The window and the group stage have no region. The ring words settle
+above and below the lane band and the group stage and winner in the gap
+east of the line SRAMs. The regions only shape global placement and are
+removed before repair, so that repair and hold buffers are placed beside
+their loads.
 
 Pins: ``s_axis_*`` on the west edge and both ``m_axis_*`` streams on the
 east edge, all below the macro row on M4. ``clk``, ``rst_n``, ``scan_en``,
@@ -944,6 +957,12 @@ and sizing, legalises only the new and resized cells, removes the wires of
 every net whose cells changed and routes those nets again. Where every path
 meets its target, the routed database passes to the fill stage unchanged.
 The targets are 0 ps of setup and hold slack unless a run sets others.
+
+Timing repair after the tree and after global routing aims at 10 ps of setup
+and 4 ps of hold slack beyond the constraints. The hold margin covers the
+gap between the routed estimate and the extracted figure, which was 2.2 ps
+at FF in run r04 (9.8 ps at global route, 7.6 ps at sign-off), and the ECO
+stage repairs whatever the extracted layout still misses.
 
 Power grid
 ----------
@@ -1005,9 +1024,17 @@ columns that run up and down in turn. The list is cut into 16 chains of
 nearly equal length. Where a chain passes from one domain to the next, a
 lockup latch (DLLx1, open while its clock is low, on the clock of the flop
 before it) stands between the two flops. ``scan_en`` gets a buffer tree
-from the placement's repair. In run r03 the chains hold 786 to 791 flops
-with 4 lockup latches, and a shift simulation of the final netlist passes
-through every chain.
+from the placement's repair.
+
+Once the clock tree is built, each stretch of a chain between lockup latches
+is stitched again, one clock leaf at a time. The leaves, and the flops of a
+leaf, are each taken in the order of a walk to the nearest one not yet
+taken, and each lockup latch moves to the clock leaf and the place of the
+flop before it. A hop between two flops has no logic, so every hop between
+two leaves needs hold buffers where the capturing leaf is the later one.
+Stitched by location alone, most hops crossed leaves, and in run r04 they
+took 2,008 of the 3,309 hold buffers. The chains keep their members and
+lengths.
 
 RTL freeze
 ==========
