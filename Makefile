@@ -97,27 +97,50 @@ $(FLOW)/final/dismon.gds: $(FLOW)/final/dismon.odb flow/stream.py
 
 # hand-off views; each timing view is written in a session of its own
 HANDOFF := build/handoff
-handoff: $(addprefix $(HANDOFF)/dismon,.gds .lef .v .spef _func.sdc _shift.sdc _ss.lib _ff.lib)
+VIEWS := dismon.lef dismon_func.sdc dismon_shift.sdc \
+  $(foreach corner,ss ff,dismon_$(corner).lib dismon_budget_func_$(corner).sdc dismon_budget_shift_$(corner).sdc)
+handoff: $(addprefix $(HANDOFF)/dismon,.gds .v .spef) $(addprefix $(HANDOFF)/,$(VIEWS))
 
-$(HANDOFF)/dismon_ss.lib: $(FLOW)/final/dismon.odb flow/handoff.tcl $(SDC)
+# The views that integration reads begin with a line that names their target, in place of the
+# writer's leading comments, so that the committed copies equal the built ones.
+VIEW_LINE := Generated from the final layout by make handoff, and copied into handoff/ by make handoff-views
+define stamp_hash
+{ echo '# $(VIEW_LINE)'; sed '/^[^#]/,$$!d' $(1); } > $(1).stamped && mv $(1).stamped $(1)
+endef
+define stamp_liberty
+{ echo '/* $(VIEW_LINE) */'; sed '1{/^\/\*.*\*\/$$/d}' $(1); } > $(1).stamped && mv $(1).stamped $(1)
+endef
+
+$(HANDOFF)/dismon_%.lib $(HANDOFF)/dismon_budget_func_%.sdc $(HANDOFF)/dismon_budget_shift_%.sdc: $(FLOW)/final/dismon.odb \
+  $(HANDOFF)/dismon_func.sdc $(HANDOFF)/dismon_shift.sdc flow/handoff.tcl $(SDC)
 	mkdir -p $(@D)
-	HANDOFF_CORNER=slow HANDOFF_DIR=$(HANDOFF) $(call layout_run,$(HANDOFF)/handoff_ss,flow/handoff.tcl)
+	HANDOFF_CORNER=$(if $(filter ss,$*),slow,fast) HANDOFF_DIR=$(HANDOFF) $(call layout_run,$(HANDOFF)/handoff_$*,flow/handoff.tcl)
+	$(call stamp_liberty,$(HANDOFF)/dismon_$*.lib)
+	$(call stamp_hash,$(HANDOFF)/dismon_budget_func_$*.sdc)
+	$(call stamp_hash,$(HANDOFF)/dismon_budget_shift_$*.sdc)
 
-$(HANDOFF)/dismon_ff.lib: $(FLOW)/final/dismon.odb flow/handoff.tcl $(SDC)
-	mkdir -p $(@D)
-	HANDOFF_CORNER=fast HANDOFF_DIR=$(HANDOFF) $(call layout_run,$(HANDOFF)/handoff_ff,flow/handoff.tcl)
-
-$(HANDOFF)/dismon_%.sdc: $(FLOW)/final/dismon.odb flow/handoff_sdc.tcl $(SDC)
+$(HANDOFF)/dismon_func.sdc $(HANDOFF)/dismon_shift.sdc: $(HANDOFF)/dismon_%.sdc: $(FLOW)/final/dismon.odb flow/handoff_sdc.tcl $(SDC)
 	mkdir -p $(@D)
 	HANDOFF_MODE=$* HANDOFF_DIR=$(HANDOFF) $(call layout_run,$(HANDOFF)/handoff_$*,flow/handoff_sdc.tcl)
+	$(call stamp_hash,$@)
 
 $(HANDOFF)/dismon.gds: $(FLOW)/final/dismon.gds
 	mkdir -p $(@D)
 	cp $< $@
 
+$(HANDOFF)/dismon.lef: $(FLOW)/final/dismon.odb
+	mkdir -p $(@D)
+	cp $(FLOW)/final/dismon.lef $@
+	$(call stamp_hash,$@)
+
 $(HANDOFF)/dismon.%: $(FLOW)/final/dismon.odb
 	mkdir -p $(@D)
 	cp $(FLOW)/final/dismon.$* $@
+
+.PHONY: handoff-views
+handoff-views: $(addprefix $(HANDOFF)/,$(VIEWS))
+	mkdir -p handoff
+	cp $^ handoff/
 
 # checks
 check-floorplan: $(FLOW)/place/dismon.odb
@@ -145,3 +168,18 @@ signoff: $(FLOW)/final/dismon.gds $(FLOW)/final/dismon.png handoff equivalence-f
 clean-flow:
 	rm -rf $(FLOW)
 include scripts/checks.mk
+
+# integration: port timing of the committed views, and the figures of the built block
+.PHONY: check-ports figures
+check-ports:
+	@python3 scripts/check_ports.py handoff
+
+# Run after make signoff, whose reports and scan check it reads. The power run gives the figures
+# at every corner; the idle limit itself is judged by check-power, so its verdict is ignored here.
+FIGURES := build/figures
+FIGURE_THREADS ?= 2
+figures: $(CELL_MODELS)
+	mkdir -p $(FIGURES)
+	-CELL_MODELS="$(CELL_MODELS)" POWER_TOOL="$(CHECKER) -threads $(FIGURE_THREADS)" SIM_THREADS=$(FIGURE_THREADS) \
+	  POWER_CORNERS="TT FF" scripts/check_power.sh $(CHECK_NETLIST) $(CHECK_DEF) $(FIGURES)/power > $(FIGURES)/power.log 2>&1
+	python3 scripts/figures.py --power $(FIGURES)/power > $(FIGURES)/figures.txt; status=$$?; cat $(FIGURES)/figures.txt; exit $$status

@@ -9,8 +9,8 @@ read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 foreach macro $macro_names { read_lef $platform/lef/$macro.lef }
 
-# the libraries of the layout stages, at the slow corner of the targets
-set corner SS
+# the libraries of the layout stages, at the slow corner of the targets unless POWER_CORNER names another
+set corner [expr {[info exists ::env(POWER_CORNER)] ? $::env(POWER_CORNER) : "SS"}]
 foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_LVT_${corner}_nldm_2*]] { read_liberty $lib }
 foreach kind {AO INVBUF OA SIMPLE} {
   read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${kind}_SLVT_${corner}_nldm_2*]] 0]
