@@ -43,10 +43,10 @@ idle_end=$(figure idle_end_ns) || exit 1
 echo "windows: busy $busy_start to $busy_end ps, idle $idle_start to $idle_end ps"
 
 # Activity of each window, from two runs. The busy run is cut off at the end of its window.
-SIM_THREADS=2 tools/fourstate.sh dismon_tb "$work/busy.log" --activity "$work/busy.saif" "$busy_start" \
+SIM_THREADS=${SIM_THREADS:-2} tools/fourstate.sh dismon_tb "$work/busy.log" --activity "$work/busy.saif" "$busy_start" \
   --until "$busy_end" $sources +test=workload &
 busy_job=$!
-SIM_THREADS=2 tools/fourstate.sh dismon_tb "$work/idle.log" --activity "$work/idle.saif" "$idle_start" \
+SIM_THREADS=${SIM_THREADS:-2} tools/fourstate.sh dismon_tb "$work/idle.log" --activity "$work/idle.saif" "$idle_start" \
   $sources +test=workload &
 idle_job=$!
 wait $busy_job
@@ -54,6 +54,11 @@ wait $idle_job
 idle_status=$?
 grep -q -e 'BENCH FAIL' -e 'error:' "$work/busy.log" && fail "the busy-window run failed ($work/busy.log)"
 grep -q '^BENCH PASS' "$work/idle.log" && [ $idle_status -eq 0 ] || fail "the idle-window run did not pass ($work/idle.log)"
+
+# The idle figure counts on the root clock gates, so their outputs must not move in the idle
+# window. A gate that runs on can still leave the ratio under the limit when its domain is small.
+python3 scripts/netlist_checks.py still-gates "$work/dismon.v" "$work/idle.saif" --scope dismon_tb/dut
+gates_still=$?
 
 for window in busy idle; do
   if [ $window = busy ]; then length=$((busy_end - busy_start)); else length=$((idle_end - idle_start)); fi
@@ -69,11 +74,38 @@ done
 wait $busy_job || fail "power of the busy window did not run ($work/busy_power.log)"
 wait $idle_job || fail "power of the idle window did not run ($work/idle_power.log)"
 
-python3 - "$work" "$limit_pct" "$parasitics" <<'PYTHON'
+# Other corners (POWER_CORNERS, such as "TT FF") give figures only; the limit is judged at SS.
+for corner in ${POWER_CORNERS:-}; do
+  for window in busy idle; do
+    POWER_CORNER=$corner POWER_DEF="$work/dismon.def" POWER_SAIF="$work/${window}_pins.saif" POWER_SCOPE=dismon_tb/dut \
+      POWER_RESULT="$work/${window}_$corner.power" POWER_SPEF="$power_spef" $POWER_TOOL scripts/window_power.tcl \
+      > "$work/${window}_${corner}_power.log" 2>&1 &
+    eval ${window}_job=$!
+  done
+  wait $busy_job || fail "power of the busy window at $corner did not run ($work/busy_${corner}_power.log)"
+  wait $idle_job || fail "power of the idle window at $corner did not run ($work/idle_${corner}_power.log)"
+  python3 - "$work" "$corner" <<'PYTHON' || fail "no power report at $corner"
+import json
+import sys
+
+work, corner = sys.argv[1:]
+power = {}
+for window in ("busy", "idle"):
+    with open(f"{work}/{window}_{corner}.json") as handle:
+        groups = json.load(handle)
+    power[window] = (groups["Total"]["total"] - groups["Macro"]["total"], groups["Macro"]["total"])
+print(f"{corner}: standard cells busy {power['busy'][0] * 1e3:.3f} mW, idle {power['idle'][0] * 1e3:.3f} mW "
+      f"({100 * power['idle'][0] / power['busy'][0]:.1f}%), macros busy {power['busy'][1] * 1e3:.3f} mW, "
+      f"idle {power['idle'][1] * 1e3:.3f} mW")
+PYTHON
+done
+
+python3 - "$work" "$limit_pct" "$parasitics" "$gates_still" <<'PYTHON'
 import json
 import sys
 
 work, limit, parasitics = sys.argv[1], float(sys.argv[2]), sys.argv[3]
+gates_still = sys.argv[4] == "0"
 figures = {}
 for window in ("busy", "idle"):
     try:
@@ -91,8 +123,9 @@ if figures["busy"][0] <= 0:
     print("FAIL check-power: no standard-cell power in the busy window")
     sys.exit(1)
 ratio = 100.0 * figures["idle"][0] / figures["busy"][0]
-verdict = "PASS" if ratio <= limit else "FAIL"
+verdict = "PASS" if ratio <= limit and gates_still else "FAIL"
 print(f"{verdict} check-power: idle standard-cell power {ratio:.1f}% of full load, at most {limit:g}% "
-      f"({figures['idle'][0] * 1e3:.3f} against {figures['busy'][0] * 1e3:.3f} mW; SS corner, {parasitics})")
+      f"({figures['idle'][0] * 1e3:.3f} against {figures['busy'][0] * 1e3:.3f} mW; SS corner, {parasitics})"
+      + ("" if gates_still else ", and a root clock gate runs in the idle window"))
 sys.exit(0 if verdict == "PASS" else 1)
 PYTHON

@@ -318,6 +318,17 @@ def saif_text(item):
     return "(" + " ".join(saif_text(part) for part in item) + ")"
 
 
+def saif_scope(root, scope_path, path):
+    """Items of the instance that the scope names, down from the SAIF's top."""
+    scope = [item for item in root[1:] if isinstance(item, list) and item and item[0] == "INSTANCE"]
+    for level in scope_path.split("/"):
+        found = [item for item in scope if item[0] == "INSTANCE" and saif_name(item[1]) == level]
+        if not found:
+            raise ValueError(f"{path} has no instance {level} on the way to {scope_path}")
+        scope = [item for item in found[0][2:] if isinstance(item, list) and item and item[0] in ("INSTANCE", "NET")]
+    return scope
+
+
 def command_saif_pins(args):
     netlist = Netlist(args.netlist)
     root = saif_tree(args.saif)
@@ -330,13 +341,7 @@ def command_saif_pins(args):
     if args.duration is not None and int(durations[0]) != args.duration:
         raise ValueError(f"{args.saif} lasts {durations[0]}, not the window's {args.duration}")
 
-    # down to the design's scope
-    scope = [item for item in root[1:] if isinstance(item, list) and item and item[0] == "INSTANCE"]
-    for level in args.scope.split("/"):
-        found = [item for item in scope if item[0] == "INSTANCE" and saif_name(item[1]) == level]
-        if not found:
-            raise ValueError(f"{args.saif} has no instance {level} on the way to {args.scope}")
-        scope = [item for item in found[0][2:] if isinstance(item, list) and item and item[0] in ("INSTANCE", "NET")]
+    scope = saif_scope(root, args.scope, args.saif)
     nets = {}
     sub_instances = []
     for item in scope:
@@ -384,6 +389,36 @@ def command_saif_pins(args):
     return 0
 
 
+# Root clock gates in an idle window
+
+def command_still_gates(args):
+    netlist = Netlist(args.netlist)
+    gates = sorted(instance for instance, (master, _) in netlist.instances.items()
+                   if kind(master) == "clock_gate" and re.fullmatch(args.gates, instance))
+    if not gates:
+        raise ValueError(f"no clock gate in {args.netlist} matches {args.gates}")
+    root = saif_tree(args.saif)
+    if not root or root[0] != "SAIFILE":
+        raise ValueError(f"{args.saif} is not a SAIF file")
+    toggles = {}
+    for item in saif_scope(root, args.scope, args.saif):
+        if item[0] == "NET":
+            for entry in item[1:]:
+                counts = {part[0]: part[1] for part in entry[1:] if isinstance(part, list) and len(part) == 2}
+                toggles[saif_name(entry[0])] = int(counts.get("TC", 0)) + int(counts.get("IG", 0))
+
+    moving = []
+    for gate in gates:
+        output = netlist.pin_net(gate, "GCLK")
+        if output is None or output not in toggles:
+            raise ValueError(f"{args.saif} has no activity for the output of {gate}")
+        if toggles[output]:
+            moving.append(gate)
+            print(f"error: root clock gate {gate} toggles its output ({output}) {toggles[output]} times in the idle window")
+    print(f"root clock gates still in the idle window: {len(gates) - len(moving)} of {len(gates)}")
+    return 1 if moving else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -404,10 +439,15 @@ def main():
     saif.add_argument("--scope", required=True)
     saif.add_argument("--min-pct", type=float, default=95.0)
     saif.add_argument("--duration", type=int)
+    still = commands.add_parser("still-gates")
+    still.add_argument("netlist")
+    still.add_argument("saif")
+    still.add_argument("--scope", required=True)
+    still.add_argument("--gates", default=r"\w+_gate\.gate")
     args = parser.parse_args()
     try:
         return {"scan": command_scan, "gating": command_gating, "vt": command_vt,
-                "saif-pins": command_saif_pins}[args.command](args)
+                "saif-pins": command_saif_pins, "still-gates": command_still_gates}[args.command](args)
     except (OSError, ValueError, KeyError) as error:
         print(f"FAIL check-{args.command}: {error}")
         return 1
