@@ -123,9 +123,9 @@ A line is the pixel beats up to and including the one with ``tlast``. A
 start-of-frame beat opens a frame and closes the open one, if any. Pixel
 beats that arrive while no frame is open (after reset, or after a
 configuration packet) are accepted and dropped, and produce no output.
-A legal frame has lines of 128 to 1920 pixels, all of one width. For
-other streams the outputs are unspecified, but the block keeps accepting
-beats and recovers at the next start of frame.
+A legal frame has lines of 128 to 1920 pixels, all of one width. The
+outputs for other streams are given under "Streams that break the rules"
+below.
 
 Configuration packet
 --------------------
@@ -268,10 +268,11 @@ Requests that meet
        line)
      - the frame closes at that beat, its frame report follows its last
        line report, and its remaining pixel beats are dropped until the next
-       start of frame
+       start of frame. A line that the beat cuts ends as a line of the pixels
+       received so far
    * - start of frame inside a line
-     - the open frame closes there; the cut line's map words and report are
-       unspecified, and the block recovers from the new frame
+     - the open frame closes there, and the cut line ends as a line of the
+       pixels received so far (see "Streams that break the rules")
    * - pixel beat after a packet or after reset, without start of frame
      - accepted and dropped, and a partial packet before it is dropped too
    * - two packets in one blanking
@@ -289,6 +290,138 @@ Requests that meet
    * - ``rst_n`` low in the same cycle as a transfer on any port
      - the reset wins; a beat accepted in that cycle is lost, and the words
        still held in the outputs are discarded
+
+Streams that break the rules
+============================
+
+The block takes every beat of any stream at the usual rate and handles each
+line by its own pixel count. An input line of N pixels (3 to 2048) that is
+line 6 or later of its frame gives a map line of N words, with ``tlast`` on
+the last word, and one line report. A line normally ends at its ``tlast``
+beat. It also ends, without ``tlast``, where a start of frame or a
+configuration beat closes the frame in the middle of it, and after its
+2048th pixel, when the next pixel starts a new line. The latency rule below
+holds for the words of all these lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Stream
+     - Disparity output
+     - Report output
+   * - start of frame or configuration beat after N pixels of a line
+     - the cut line ends as a line of N pixels, which gives N words from
+       line 6 on and none before
+     - the cut map line's report, then the frame report, which counts the
+       cut line among its map lines
+   * - a line of N pixels in a frame whose first line has another width
+       (``tlast`` early or late)
+     - N words, computed from the line and the line buffers as given below
+     - the report of those N words, with the edge zones of the frame's first
+       line
+   * - a frame of lines shorter than 128 or longer than 1920 pixels, up to
+       2048
+     - N words a line, as in a legal frame
+     - as in a legal frame, except where a scan is cut short (below). A first
+       line of 2048 pixels puts every column in the edge zones, because the
+       frame width is held modulo 2048
+   * - a line of more than 2048 pixels
+     - before line 6, the 2049th pixel starts the next line of the frame. In
+       a map line the words of the next line join its map line, and the
+       number of words is unspecified
+     - after a map line of more than 2048 pixels, line reports are numbered
+       and assigned one line late, a frame report waits for a line of a later
+       frame, and the input can stop. Only a reset recovers
+   * - pixel beats while no frame is open
+     - none
+     - none
+
+Rows above a line
+-----------------
+
+The census of a map line takes the six lines above it from the line
+buffers. These keep, for every group of eight columns (0 to 7, 8 to 15 and
+so on), the last six lines that reached the group. A line writes a group
+when the pixel of the group's last column arrives, or at ``tlast``. In the
+group where ``tlast`` falls, the columns past the line's end take the
+pixels last received at the same positions of a group, which are normally
+those of the line's previous group. A line cut by a frame close leaves its
+unfinished group unwritten. Neither reset nor a start of frame clears the
+buffers, and their contents are unknown after power-up.
+
+In a legal frame every line above a map line reaches all of its columns, so
+this is the census of the block specification. After a shorter line the
+next six lines see older rows past its end. For example, after a line of
+100 pixels in a frame of width 256, the next line sees in columns 104 to 255
+the rows above as if the short line had not been sent, one line further
+back, and in columns 100 to 103 a row that holds the short line's pixels of
+columns 92 to 95. A longer line sees, past the end of the lines above it,
+whatever older lines last reached those columns, possibly in earlier
+frames. Its words there are unspecified as long as no line since power-up
+has reached them.
+
+Lines beside a short line
+-------------------------
+
+The words of a map line follow these rules only when the lines just before
+and after it in the stream have at least 64 pixels, and when a next frame's
+first line that follows it has at least 72. Otherwise candidates near the
+ends of the map line can reach the census words of the line two lines away,
+which carry the same line parity, and its last words can take the next
+frame's width for their edge zones. The values of its words and its report
+fields are then unspecified, while the number of words and their tags still
+follow the rules, with three exceptions. A line of one or two pixels gives
+three words. It can also take away up to two words before the last from the
+map line just before it. Map line 0 with fewer than four pixels carries no
+``tuser``.
+
+A scan cut short
+----------------
+
+Counting from the cycle in which a map line's last word reaches the
+histogram, the ranks take 10 cycles, and from cycle 11 the scan reads the
+256 bin pairs of the line's bank in order, one a cycle. A pair that holds a
+count is cleared two cycles after its read and delays the later reads by a
+cycle, so the scan ends at cycle ``272 + n``, where ``n`` is the number of
+pairs that hold a count. The two banks take turns with every map line since
+reset. The last words of two map lines are as far apart as the beats that
+end the lines, that is the ``tlast`` beats or the last pixels before a cut,
+and up to two cycles more for a line cut by a configuration beat. With
+``s_axis_tvalid`` held high a line takes 4 cycles a pixel, so only a line of fewer than ``(272 + n) / 4`` pixels, at most 132,
+can end during the scan of the map line before it. A legal frame never
+does, because a 128-pixel line holds at most 122 pairs with a count.
+
+When a map line ends before the scan of the one before it has finished,
+that scan stops there:
+
+* The earlier line's report carries the empty flag, ``near``, ``far`` and
+  valid word count of the last line report whose scan finished, in any
+  frame. Its line number, edge-zone count and frame number are its own, and
+  its flags are tested on the repeated fields.
+* Pairs that the scan had not cleared keep their counts. The next map line
+  that uses the same bank, two map lines later and possibly in the next
+  frame, takes its percentiles over its own words and those counts, while
+  its valid word count and empty flag cover its own words only. Its scan
+  then clears the bank.
+
+For example, in a frame of width 256 whose map line 1 has 64 pixels, with
+``s_axis_tvalid`` held high, map line 1 ends 256 cycles after map line 0.
+The report of map line 0 repeats the fields of the last finished scan. The
+scan reads pair 250 (disparities near +61 pixels) no earlier than cycle
+261, so counts of map line 0 there are still in the bank. They pull down
+the ``far`` percentile of map line 2 when that line has words beyond +61
+pixels.
+
+Recovery
+--------
+
+In every case above the block goes on taking beats, and the next start of
+frame opens a frame with the pending configuration. From there on the
+outputs are those of a legal stream, with two exceptions. Counts left by a
+scan cut short can change the percentiles of one of the new frame's first
+two map lines, and after a map line of more than 2048 pixels only a reset
+recovers.
 
 Latency and throughput
 ======================

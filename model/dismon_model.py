@@ -8,8 +8,6 @@ CANDIDATES = 128
 ZERO_CANDIDATE = 64
 OUT_OF_RANGE = 63
 BORDER_WORD = 0xFC00
-MIN_WIDTH = 128
-MAX_WIDTH = 1920
 
 # census neighbours in bit order (raster order without the centre)
 NEIGHBOURS = [(dy, dx) for dy in range(-3, 4) for dx in range(-3, 4) if (dy, dx) != (0, 0)]
@@ -161,27 +159,39 @@ def percentile(histogram_sum, count, point):
     return int(np.searchsorted(histogram_sum, rank, side="right")) - 256
 
 
-def line_result(disparity, valid, config, frame_width):
-    count = int(valid.sum())
+def edge_count(disparity, valid, config, frame_width):
     column = np.arange(len(disparity))
-    zone = (column < config.edge_width) | (column >= frame_width - config.edge_width)
-    edge_count = int((valid & (disparity < 0) & zone).sum())
-    if count == 0:
-        return LineResult(True, edge_count != 0, False, False, 0, 0, 0, edge_count)
-    histogram = np.bincount(disparity[valid] + 256, minlength=512)
-    histogram_sum = np.cumsum(histogram)
-    near = percentile(histogram_sum, count, config.p_near)
-    far = percentile(histogram_sum, count, config.p_far)
+    zone = (column < config.edge_width) | (column >= (frame_width & 0x7FF) - config.edge_width)
+    return int((valid & (disparity < 0) & zone).sum())
+
+
+def percentiles(counts, total, config):
+    """Near and far percentiles of a 512-bin histogram, ranked over total words."""
+    if total == 0:
+        return 0, 0
+    histogram_sum = np.cumsum(counts)
+    return percentile(histogram_sum, total, config.p_near), percentile(histogram_sum, total, config.p_far)
+
+
+def tested(empty, near, far, count, edges, config):
+    """A line as the monitor tests it: no flag for an empty line."""
     return LineResult(
-        empty=False,
-        edge=edge_count != 0,
-        divergence=far > config.divergence_limit,
-        budget=far - near > config.parallax_limit,
+        empty=empty,
+        edge=not empty and edges != 0,
+        divergence=not empty and far > config.divergence_limit,
+        budget=not empty and far - near > config.parallax_limit,
         near=near,
         far=far,
         count=count,
-        edge_count=edge_count,
+        edge_count=edges,
     )
+
+
+def line_result(disparity, valid, config, frame_width):
+    count = int(valid.sum())
+    counts = np.bincount(disparity[valid] + 256, minlength=512)
+    near, far = percentiles(counts, count, config)
+    return tested(count == 0, near, far, count, edge_count(disparity, valid, config, frame_width), config)
 
 
 def pack_report(number, empty, edge, divergence, budget, near, far, count, edge_count, frame_number):
@@ -222,26 +232,108 @@ def frame_report(results, frame_number):
 
 # Stream
 
+LINE_COLUMNS = 2048
+GROUP = 8
+UNKNOWN = -1
+
+# A map line's candidates reach about 60 slots past the lines on either side, where the
+# line parity no longer tells them apart. The monitor takes the frame width from the
+# next frame's first line, so that line must also outlast the last map line's words.
+NEIGHBOUR_WIDTH = 64
+FIRST_LINE_WIDTH = 72
+
+# The histogram scan: ten cycles of rank products after a map line's last word, then one
+# read of each of the 256 bin pairs, one more cycle for each pair that holds a count.
+RANK_CYCLES = 10
+BIN_PAIRS = 256
+
+
 class StreamError(ValueError):
-    """The stimulus left the legal stream, where the block's outputs are unspecified."""
+    """The stimulus reached a stream whose outputs the interface leaves open."""
+
+
+def scan_timing(filled):
+    """Cycle of each bin pair's clearing write and of the scan's end, counted from the cycle
+    in which the map line's last word reaches the histogram."""
+    cleared = {}
+    address = 0
+    issue = data = word = pair = total = False
+    issue_address = data_address = 0
+    cycle = RANK_CYCLES + 1
+    while True:
+        write = data and filled[data_address]
+        read = not write and address < BIN_PAIRS
+        if write:
+            cleared[data_address] = cycle
+        if address >= BIN_PAIRS and not (issue or data or word or pair or total):
+            return cleared, cycle
+        total, pair, word = pair, word, data
+        data, data_address = issue, (issue_address if issue else data_address)
+        issue = read
+        if read:
+            issue_address = address
+            address += 1
+        cycle += 1
+
+
+class LineBuffer:
+    """The six rows above each column of one eye, kept by groups of eight columns.
+
+    A group is written when its last column arrives, or at tlast with the later positions
+    taken from the pixels last seen there. A line cut by a frame close leaves its partial
+    group unwritten. The rows survive reset and start unknown.
+    """
+
+    def __init__(self):
+        self.rows = np.full((6, LINE_COLUMNS), UNKNOWN, dtype=np.int16)
+        self.held = np.full(GROUP, UNKNOWN, dtype=np.int16)
+
+    def block(self, line):
+        width = len(line)
+        return np.vstack([self.rows[::-1, :width], np.asarray(line, dtype=np.int16)[None, :]])
+
+    def store(self, line, ended):
+        for start in range(0, len(line), GROUP):
+            part = line[start:start + GROUP]
+            self.held[:len(part)] = part
+            if len(part) == GROUP or ended:
+                columns = slice(start, start + GROUP)
+                self.rows[1:, columns] = self.rows[:-1, columns]
+                self.rows[0, columns] = self.held
 
 
 class Frame:
-    def __init__(self, config):
+    def __init__(self, config, number):
         self.config = config
-        self.width = None
-        self.left_rows = []
-        self.right_rows = []
+        self.number = number
         self.lines = 0
-        self.left = []
-        self.right = []
         self.results = []
 
 
-class Dismon:
-    """The block between two resets, fed one accepted input beat at a time."""
+class Scan:
+    def __init__(self, frame, bank, counts, edges, time, leftover):
+        self.frame = frame
+        self.bank = bank
+        self.counts = counts
+        self.total = int(counts.sum())
+        self.edges = edges
+        self.time = time
+        self.leftover = leftover
 
-    def __init__(self):
+
+class Dismon:
+    """The block fed one accepted input beat at a time.
+
+    cycles_per_beat is the slot length G. With paced set, beats are taken to be accepted
+    back to back, one every G cycles, which fixes when a histogram scan is cut short.
+    """
+
+    def __init__(self, cycles_per_beat=4, paced=False):
+        self.cycles_per_beat = cycles_per_beat
+        self.paced = paced
+        self.eyes = (LineBuffer(), LineBuffer())
+        self.frame_width = None
+        self.last_scan = None
         self.reset()
 
     def reset(self):
@@ -251,13 +343,29 @@ class Dismon:
         self.frame_number = 0
         self.disp = []
         self.rpt = []
+        self.left = []
+        self.right = []
+        self.beat = 0
+        self.previous_width = None
+        self.previous_map = False
+        self.open_bank = 0
+        self.banks = [np.zeros(512, dtype=np.int64), np.zeros(512, dtype=np.int64)]
+        self.scan = None
+
+        # Lines whose scan was cut short, and lines whose histogram held counts that such
+        # a scan left behind, as their report index and the near and far percentiles of
+        # their own words.
+        self.cut_short = []
+        self.leftover = []
 
     def push(self, tdata, tuser, tlast):
+        beat = self.beat
+        self.beat += 1
         if tuser & 2:
-            self.close_frame()
+            self.close_frame(beat, config_beat=True)
             self.packet.append(tdata & 0xFFFF)
             if len(self.packet) == 4:
-                word = sum(beat << 16 * i for i, beat in enumerate(self.packet))
+                word = sum(part << 16 * i for i, part in enumerate(self.packet))
                 self.pending = Config.unpack(word)
                 self.packet = []
             return
@@ -265,59 +373,135 @@ class Dismon:
         # any pixel beat drops a partial packet
         self.packet = []
         if tuser & 1:
-            self.close_frame()
-            self.frame = Frame(self.pending)
+            self.close_frame(beat)
+            self.frame = Frame(self.pending, self.frame_number)
         if self.frame is None:
             return
 
-        frame = self.frame
-        frame.left.append(tdata & 0xFF)
-        frame.right.append((tdata >> 8) & 0xFF)
+        self.left.append(tdata & 0xFF)
+        self.right.append((tdata >> 8) & 0xFF)
         if tlast:
-            self.end_line()
+            self.end_line(self.line_time(beat), ended=True)
+        elif len(self.left) == LINE_COLUMNS:
+            # The column count wraps and the next pixel starts a line. A map line then
+            # gives no tlast word and the block loses its count of map lines.
+            if self.frame.lines >= 6:
+                raise StreamError("a map line of more than 2048 pixels")
+            self.end_line(self.line_time(beat), ended=False)
 
-    def end_line(self):
+    def line_time(self, beat, config_beat=False):
+        """Earliest and latest cycle at which a line whose last pixel is this beat ends at the
+        histogram, counted from the first beat. The slot that ends a line cut by a
+        configuration beat is a pad, which starts a cycle or two later."""
+        low = self.cycles_per_beat * beat
+        late = 2 if config_beat else 0
+        return low, low + late
+
+    def end_line(self, time, ended):
         frame = self.frame
-        left = np.array(frame.left, dtype=np.uint8)
-        right = np.array(frame.right, dtype=np.uint8)
-        frame.left = []
-        frame.right = []
+        left = np.array(self.left, dtype=np.uint8)
+        right = np.array(self.right, dtype=np.uint8)
+        self.left = []
+        self.right = []
         width = len(left)
-        if frame.width is None:
-            frame.width = width
-        if (width != frame.width or not MIN_WIDTH <= width <= MAX_WIDTH):
-            raise StreamError(f"line of {width} pixels in a frame of width {frame.width}")
-
-        frame.left_rows = (frame.left_rows + [left])[-7:]
-        frame.right_rows = (frame.right_rows + [right])[-7:]
+        index = frame.lines
         frame.lines += 1
-        if frame.lines < 7:
+        is_map = index >= 6
+
+        if self.previous_map and (width < NEIGHBOUR_WIDTH or (index == 0 and width < FIRST_LINE_WIDTH)):
+            raise StreamError(f"a line of {width} pixels right after a map line")
+        if index == 0 and ended:
+            self.frame_width = width
+
+        if is_map:
+            if self.previous_width < NEIGHBOUR_WIDTH:
+                raise StreamError(f"a map line right after a line of {self.previous_width} pixels")
+            blocks = [eye.block(line) for eye, line in zip(self.eyes, (left, right))]
+            if any(np.any(block == UNKNOWN) for block in blocks):
+                raise StreamError("a map line over line buffer columns that no line has written")
+            words, disparity, valid = map_line(blocks[0], blocks[1], frame.config.uniqueness)
+            number = index - 6
+            for x, word in enumerate(words):
+                self.disp.append((int(word), int(number == 0 and x == 0), int(x == width - 1)))
+            self.settle(time)
+            self.start_scan(frame, disparity, valid, time)
+
+        for eye, line in zip(self.eyes, (left, right)):
+            eye.store(line, ended)
+        self.previous_width = width
+        self.previous_map = is_map
+
+    def start_scan(self, frame, disparity, valid, time):
+        bank = self.open_bank
+        leftover = bool(self.banks[bank].any())
+        counts = np.bincount(disparity[valid] + 256, minlength=512)
+        self.banks[bank] += counts
+        edges = edge_count(disparity, valid, frame.config, self.frame_width)
+        self.scan = Scan(frame, bank, counts, edges, time, leftover)
+        self.open_bank ^= 1
+
+    def settle(self, time):
+        """Report the map line whose scan is running, once the next map line ends at time
+        (None when no map line can end before the scan finishes)."""
+        scan = self.scan
+        if scan is None:
             return
+        self.scan = None
+        counts = self.banks[scan.bank]
+        filled = counts.reshape(BIN_PAIRS, 2).sum(axis=1) != 0
+        cleared, finish = scan_timing(filled)
 
-        number = frame.lines - 7
-        words, disparity, valid = map_line(frame.left_rows, frame.right_rows, frame.config.uniqueness)
-        for x, word in enumerate(words):
-            self.disp.append((int(word), int(number == 0 and x == 0), int(x == width - 1)))
-        result = line_result(disparity, valid, frame.config, frame.width)
-        frame.results.append(result)
-        self.rpt.append((line_report(number, result, self.frame_number), 0))
+        finished = True
+        if time is not None:
+            low = time[0] - scan.time[1]
+            high = time[1] - scan.time[0] if self.paced else None
+            if low < finish:
+                if high is None or high >= finish:
+                    raise StreamError("a map line ends too close to the end of the scan before it")
+                early = {a for a, cycle in cleared.items() if cycle <= low}
+                late = {a for a, cycle in cleared.items() if cycle <= high}
+                if early != late:
+                    raise StreamError("a map line ends while the scan before it clears a bin pair")
+                finished = False
 
-    def close_frame(self):
+        config = scan.frame.config
+        own = percentiles(scan.counts, scan.total, config)
+        if scan.leftover:
+            self.leftover.append((len(self.rpt), own))
+        if finished:
+            near, far = percentiles(counts, scan.total, config)
+            self.last_scan = (scan.total == 0, near, far, scan.total)
+            counts[:] = 0
+        else:
+            if self.last_scan is None:
+                raise StreamError("a cut-short scan repeats a scan from before the first reset")
+            for address in early:
+                counts[2 * address:2 * address + 2] = 0
+            self.cut_short.append((len(self.rpt), own))
+        empty, near, far, total = self.last_scan
+        result = tested(empty, near, far, total, scan.edges, config)
+        number = len(scan.frame.results)
+        scan.frame.results.append(result)
+        self.rpt.append((line_report(number, result, scan.frame.number), 0))
+
+    def close_frame(self, beat, config_beat=False):
         frame = self.frame
         if frame is None:
             return
-        if frame.left:
-            raise StreamError("frame closed inside a line")
-        self.rpt.append((frame_report(frame.results, self.frame_number), 1))
+        if self.left:
+            self.end_line(self.line_time(beat - 1, config_beat), ended=False)
+        self.settle(None)
+        self.rpt.append((frame_report(frame.results, frame.number), 1))
         self.frame_number += 1
         self.frame = None
 
 
-def run(beats):
+def run(beats, cycles_per_beat=4, paced=False):
     """Disparity words (tdata, tuser, tlast) and reports (tdata, tlast) of a beat list."""
-    block = Dismon()
+    block = Dismon(cycles_per_beat, paced)
     for tdata, tuser, tlast in beats:
         block.push(tdata, tuser, tlast)
+    block.settle(None)
     return block.disp, block.rpt
 
 

@@ -83,6 +83,19 @@ class Stimulus:
             self.line(left[y], right[y], first=(y == 0))
         self.frames.append((left, right, shift, lines))
 
+    def stream(self, left, right, cut=0):
+        """A frame whose rows may differ in width, and whose last row is sent without tlast
+        after cut pixels when cut is set, for the next frame-closing beat to cut."""
+        rows = len(left) - 1 if cut else len(left)
+        for y in range(rows):
+            self.line(left[y], right[y], first=(y == 0))
+        if cut:
+            for x in range(cut):
+                self.beats.append((int(left[-1][x]) | int(right[-1][x]) << 8, int(rows == 0 and x == 0), 0))
+        # a row of more than 2048 pixels counts as two lines
+        lines = sum(-(-len(row) // model.LINE_COLUMNS) for row in left[:rows]) + bool(cut)
+        self.frames.append((None, None, None, lines))
+
 
 # Case files
 
@@ -93,17 +106,22 @@ def write_hex(path, words, digits):
             file.write(f"{word:0{digits}x}\n")
 
 
+# cases that some run feeds with gaps or stalls, where the model cannot tell when a beat is taken
+UNPACED = {"scenes", "rptstall"}
+
+
 def write_case(root, name, stimulus, reset_index=0):
     folder = root / name
     folder.mkdir(parents=True, exist_ok=True)
-    disp, rpt = model.run(stimulus.beats)
+    paced = name not in UNPACED
+    disp, rpt = model.run(stimulus.beats, GROUPS, paced)
     write_hex(folder / "stim.hex", [model.stim_word(*b) for b in stimulus.beats], 5)
     write_hex(folder / "disp.hex", [model.disp_word(*w) for w in disp], 5)
     write_hex(folder / "rpt.hex", [model.rpt_word(*report) for report in rpt], 17)
 
     disp_post, rpt_post = [], []
     if reset_index:
-        disp_post, rpt_post = model.run(stimulus.beats[reset_index:])
+        disp_post, rpt_post = model.run(stimulus.beats[reset_index:], GROUPS, paced)
         write_hex(folder / "disp_post.hex", [model.disp_word(*w) for w in disp_post], 5)
         write_hex(folder / "rpt_post.hex", [model.rpt_word(*report) for report in rpt_post], 17)
 
@@ -309,8 +327,55 @@ def case_frames(rng):
     stimulus.packet(configs["relaxed"])
     stimulus.line(left[7], right[7])
     stimulus.frame(*frames_scene(rng))
+
+    cut_frames(stimulus, rng)
     stimulus.packet(Config())
     return stimulus
+
+
+CUT_CONFIG = Config(p_near=80, p_far=950, edge_width=40, parallax_limit=150, divergence_limit=35, uniqueness=4)
+
+# From row 4 on, a plane at +61 pixels fills bins that the scan of line 7 reaches only
+# after line 8, cut after 64 pixels, has ended. Line 6 sees a nearer plane, so that its
+# percentiles, which the cut-short report repeats, differ from those of line 7.
+FAR_PLANES = [(0, 50, -6), (50, 190, -20, 0, 4), (50, 190, 61, 4, 9), (190, 256, 3)]
+
+# The counts left over sit below a plane at +63 pixels in the next frame and pull its
+# far percentile down.
+TOP_PLANES = [(0, 60, 2), (60, 190, 63), (190, 256, -5)]
+
+
+def cut_frames(stimulus, rng):
+    """Frames closed inside a line, each followed by a legal frame."""
+    left, right, _ = scene(rng, 10, 256, FRAMES_PLANES)
+    stimulus.stream(left, right, cut=150)
+    stimulus.frame(*frames_scene(rng))
+
+    left, right, _ = scene(rng, 4, 256, FRAMES_PLANES)
+    stimulus.stream(left, right, cut=100)
+    stimulus.frame(*frames_scene(rng))
+
+    left, right, _ = scene(rng, 10, 256, FRAMES_PLANES)
+    stimulus.stream(left, right, cut=120)
+    stimulus.packet(CUT_CONFIG)
+    stimulus.frame(*frames_scene(rng))
+
+    left, right, _ = scene(rng, 3, 256, FRAMES_PLANES)
+    stimulus.stream(left, right, cut=90)
+    stimulus.packet(FRAMES_CONFIGS["relaxed"])
+    stimulus.frame(*frames_scene(rng))
+
+    # The histogram counts that the cut-short scan leaves reach the next frame.
+    left, right, _ = scene(rng, 9, 256, FAR_PLANES)
+    stimulus.stream(left, right, cut=64)
+    stimulus.frame(*scene(rng, 9, 256, TOP_PLANES))
+    stimulus.frame(*frames_scene(rng))
+
+    # A frame of one line closes before the report of the frame before it has left, so the
+    # next start of frame waits in the input unit.
+    left, right, shift = scene(rng, 1, 128, [(0, 128, 3)])
+    stimulus.frame(left, right, shift)
+    stimulus.frame(*frames_scene(rng))
 
 
 MERGE_SETTINGS = {
@@ -482,14 +547,42 @@ def ratio_frames(stimulus, rng):
               " ".join(f"{flips[(name, b, 0)]}/{flips[(name, b, 1)]}" for b in range(bits)))
 
 
+def width_scene(rng, width, rows=7):
+    cut = [int(width * f) for f in (0, 0.15, 0.35, 0.5, 0.7, 0.85, 1.0)]
+    span = min(60, width // 4)
+    disparities = [3, -span // 3, span // 2, 0, -span // 5, 2]
+    planes = [(cut[i], cut[i + 1], d) for i, d in enumerate(disparities)]
+    return scene(rng, rows, width, planes)
+
+
 def case_widths(rng):
     stimulus = Stimulus()
     for width in (128, 130, 1916, 1920):
-        cut = [int(width * f) for f in (0, 0.15, 0.35, 0.5, 0.7, 0.85, 1.0)]
-        span = min(60, width // 4)
-        disparities = [3, -span // 3, span // 2, 0, -span // 5, 2]
-        planes = [(cut[i], cut[i + 1], d) for i, d in enumerate(disparities)]
-        stimulus.frame(*scene(rng, 7, width, planes))
+        stimulus.frame(*width_scene(rng, width))
+
+    # Frames of other widths, each followed by a legal frame. The wider frames before
+    # leave known pixels in the line buffers wherever a line reaches past the lines above.
+    left, right, _ = scene(rng, 12, 300, [(0, 80, 5), (80, 200, 60), (200, 300, -4)])
+    widths = [256] * 7 + [64, 256, 300, 256, 256]
+    stimulus.stream([row[:w] for row, w in zip(left, widths)], [row[:w] for row, w in zip(right, widths)])
+    stimulus.frame(*width_scene(rng, 256, 8))
+
+    stimulus.stream(*width_scene(rng, 100, 8)[:2])
+    stimulus.frame(*width_scene(rng, 256, 8))
+
+    # a noisy left eye spreads the words over many bins, so that the percentile points can be
+    # chosen where their low bits matter
+    planes = [(0, 500, 7.25), (500, 1100, -12.5), (1100, 1600, 20), (1600, 2047, -3.75)]
+    left, right, _ = scene(rng, 7, 2047, planes, noise=[(0, 2047, 4.0)])
+    stimulus.packet(point_config(left, right))
+    stimulus.stream(left, right)
+    stimulus.frame(*width_scene(rng, 256, 8))
+
+    # the column count wraps in line 1, so its last 52 pixels make line 2
+    left, right, _ = width_scene(rng, 2100, 9)
+    widths = [256, 2100] + [256] * 7
+    stimulus.stream([row[:w] for row, w in zip(left, widths)], [row[:w] for row, w in zip(right, widths)])
+    stimulus.frame(*width_scene(rng, 256, 8))
     stimulus.packet(Config())
     return stimulus
 
@@ -554,6 +647,26 @@ def case_rptstall(rng):
     return stimulus
 
 
+def point_config(left, right):
+    """Percentile points for a frame of seven rows whose two low bits each move a percentile:
+    p_near with both bits clear, p_far with both set."""
+    _, disparity, valid = model.map_line(left, right, model.RESET_CONFIG.uniqueness)
+    histogram_sum = np.cumsum(np.bincount(disparity[valid] + 256, minlength=512))
+    count = int(valid.sum())
+
+    def moves(point, steps):
+        value = model.percentile(histogram_sum, count, point)
+        return all(model.percentile(histogram_sum, count, point + step) != value for step in steps)
+
+    near = [p for p in range(4, 400, 4) if moves(p, (1, 2, 3))]
+    far = [p for p in range(623, 1020, 4) if moves(p, (-1, -2, -3))]
+    require(near and far, "widths: no percentile points whose low bits move the percentiles of the 2047-pixel frame")
+    near = min(near, key=lambda p: abs(p - model.RESET_CONFIG.p_near))
+    far = min(far, key=lambda p: abs(p - model.RESET_CONFIG.p_far))
+    print(f"  widths: percentile points of the 2047-pixel frame: p_near {near}, p_far {far}")
+    return Config(p_near=near, p_far=far)
+
+
 # Pattern checks
 
 def check_bars(stimulus, disp, rpt):
@@ -595,6 +708,23 @@ def check_empty(stimulus, disp, rpt):
         print(f"  empty: {flag} flags of the last frame's lines:", "".join(str(line[flag]) for line in last[:-1]))
 
 
+def check_cut_short(name, stimulus):
+    """A scan cut short must show in its line report, and the counts that it leaves must
+    show in the report of a later line."""
+    block = model.Dismon(GROUPS, paced=name not in UNPACED)
+    for beat in stimulus.beats:
+        block.push(*beat)
+    block.settle(None)
+    for kind, lines in (("cut short", block.cut_short), ("with counts left over", block.leftover)):
+        shown = [index for index, (near, far) in lines
+                 if (model.signed(block.rpt[index][0] >> 16, 9), model.signed(block.rpt[index][0] >> 25, 9)) != (near, far)]
+        print(f"  {name}: line reports {kind}: {[index for index, _ in lines]}, differing from the line's own "
+              f"percentiles: {shown}")
+        require(shown, f"{name}: no line report {kind} differs from one of the line's own words")
+    near_shown = [index for index, (near, _) in block.cut_short if model.signed(block.rpt[index][0] >> 16, 9) != near]
+    require(near_shown, f"{name}: no line report cut short differs in its near percentile")
+
+
 def check_reset(stimulus, disp, rpt, disp_post, rpt_post):
     require(len(map_frames(disp_post)) == 1, "reset: the post-reset stream must hold one map frame")
     before = map_frames(disp)[1]
@@ -608,7 +738,7 @@ def check_frames(stimulus, disp, rpt):
     """A set swapped one frame early must change the closing frame's last map line and its reports."""
     active = [FRAMES_CONFIGS[name] for name in
               ("start", "quiet", "quiet", "strict", "calm", "calm", "tight", "relaxed")]
-    require(len(active) == len(stimulus.frames), "frames: the set list does not match the frames")
+    require(stimulus.frames[len(active)][0] is None, "frames: the set list does not match the frames")
     shown = 0
     toggles = {"edge": 0, "divergence": 0, "budget": 0}
     for j, new in enumerate(active):
@@ -685,6 +815,8 @@ def main():
                 check_reset(stimulus, disp, rpt, disp_post, rpt_post)
             elif name in CHECKS:
                 CHECKS[name](stimulus, disp, rpt)
+            if name in ("frames", "widths"):
+                check_cut_short(name, stimulus)
 
             valid = sum((w >> 9) & 1 for w, _, _ in disp)
             known, valid_known, quarter, half = match_stats(stimulus, disp)

@@ -10,6 +10,9 @@ module dismon_tb;
   localparam int P = 18;
   localparam int LATENCY = 13;
 
+  // With s_axis_tvalid held high, pixel beats inside a line are taken one a slot of G cycles
+  localparam int SLOT_CYCLES = 4;
+
   localparam int RESET_CYCLES = 16;
   localparam int READY_EDGES = 258;
   localparam int MAX_BEATS = 1 << 20;
@@ -79,6 +82,7 @@ module dismon_tb;
   bit measure_latency = 1'b0;
   bit workload = 1'b0;
   bit mid_reset = 1'b0;
+  bit check_pace = 1'b0;
 
   // Case data, where bit 19 (bit 67 for reports) set marks an entry that no file line has filled
   logic [19:0] stim [MAX_BEATS];
@@ -159,6 +163,9 @@ module dismon_tb;
   int held_longest = 0;
   int held_stretches = 0;
   int dropped_after_reset = 0;
+  int last_accept_cycle = 0;
+  int last_accept_resets = 0;
+  int paced_beats = 0;
 
   // Clock
   real high_ns;
@@ -214,15 +221,45 @@ module dismon_tb;
     return 1'b1;
   endfunction
 
-  // Stimulus parse: one map line of W words for every input line from the seventh of an open frame
+  // Stimulus parse: one map line of W words for every input line from the seventh of an open frame, where a
+  // line also ends, without tlast, at a beat that closes its frame or after 2048 pixels
+  task automatic map_line(input int line_start, input int pixels, input int frame, input int line,
+                          input bit after_reset, inout int words);
+    int trigger;
+    int place;
+
+    if (line < 6)
+      return;
+    if (pixels < 3 || pixels > 2048) begin
+      fail($sformatf("the stimulus has a map line of %0d pixels, which the bench does not check", pixels));
+      return;
+    end
+    for (int x = 0; x < pixels; x++) begin
+      if (words >= MAX_DISP - 1) begin
+        fail("the stimulus makes more map words than the bench can hold");
+        return;
+      end
+      trigger = (x + K < pixels) ? line_start + x + K : -1;
+      place = {frame[7:0], 12'(line - 6), 12'(x)};
+      if (after_reset) begin
+        trigger_post[words] = trigger;
+        place_post[words] = place;
+      end else begin
+        trigger_full[words] = trigger;
+        place_full[words] = place;
+      end
+      if (trigger >= 0)
+        latency_words++;
+      words++;
+    end
+  endtask
+
   task automatic map_stream(input int first, input bit after_reset, output int words);
     bit frame_open;
     int frame;
     int line;
     int column;
     int line_start;
-    int trigger;
-    int place;
     logic [19:0] beat;
 
     frame_open = 1'b0;
@@ -233,6 +270,14 @@ module dismon_tb;
     words = 0;
     for (int b = first; b < stim_count; b++) begin
       beat = stim[b];
+
+      // a configuration beat or a start of frame cuts the open line
+      if (frame_open && column > 0 && (beat[17] || beat[16])) begin
+        map_line(line_start, column, frame, line, after_reset, words);
+        if (failed)
+          return;
+        column = 0;
+      end
       if (beat[17]) begin
         frame_open = 1'b0;
         continue;
@@ -247,33 +292,18 @@ module dismon_tb;
         continue;
       if (column == 0)
         line_start = b;
-      if (!beat[18]) begin
-        column++;
-        continue;
-      end
-
-      if (line >= 6) begin
-        for (int x = 0; x <= column; x++) begin
-          if (words >= MAX_DISP - 1) begin
-            fail("the stimulus makes more map words than the bench can hold");
-            return;
-          end
-          trigger = (x + K <= column) ? line_start + x + K : -1;
-          place = {frame[7:0], 12'(line - 6), 12'(x)};
-          if (after_reset) begin
-            trigger_post[words] = trigger;
-            place_post[words] = place;
-          end else begin
-            trigger_full[words] = trigger;
-            place_full[words] = place;
-          end
-          if (trigger >= 0)
-            latency_words++;
-          words++;
+      column++;
+      if (beat[18] || column == 2048) begin
+        if (!beat[18] && line >= 6) begin
+          fail("the stimulus has a map line of more than 2048 pixels, which the bench does not check");
+          return;
         end
+        map_line(line_start, column, frame, line, after_reset, words);
+        if (failed)
+          return;
+        line++;
+        column = 0;
       end
-      line++;
-      column = 0;
     end
   endtask
 
@@ -445,6 +475,7 @@ module dismon_tb;
       $display("reset after beat %0d, then %0d disparity words and %0d reports expected, and %0d pixel beats to drop",
                reset_index - 1, disp_post_count, rpt_post_count, dropped_after_reset);
 
+    check_pace = measure_latency && !gaps_in_lines;
     cycle_limit = 50000 + 100 * stim_count;
     progress_limit = PROGRESS_CYCLES;
     if (rpt_stall) begin
@@ -728,6 +759,20 @@ module dismon_tb;
       // Input
       if (s_axis_tvalid && s_axis_tready === 1'b1) begin
         accept_cycle[beat_index] = cycle;
+
+        // A beat that starts a frame can wait for the previous frame's report, and a line's first
+        // beat for a report entry, so only pixel beats that follow a pixel beat of their line count.
+        if (check_pace && beat_index > 0 && last_accept_resets == reset_count && stim[beat_index][17:16] == 2'b00 &&
+            stim[beat_index - 1][18:16] == 3'b000) begin
+          paced_beats++;
+          if (cycle - last_accept_cycle != SLOT_CYCLES) begin
+            fail($sformatf("input beat %0d was taken %0d cycles after the one before it in its line, expected %0d",
+                           beat_index, cycle - last_accept_cycle, SLOT_CYCLES));
+            return;
+          end
+        end
+        last_accept_cycle = cycle;
+        last_accept_resets = reset_count;
         if (!stim[beat_index][17]) begin
           pixel_beats++;
           if (first_pixel_cycle < 0) begin
@@ -831,6 +876,8 @@ module dismon_tb;
         return;
       end
     end
+    if (check_pace)
+      $display("%0d pixel beats taken %0d cycles after the one before in their line", paced_beats, SLOT_CYCLES);
     if (measure_latency) begin
       if (latency_count > 0) begin
         $display("trigger beat to port register: %0d to %0d cycles over %0d words (K = %0d, P = %0d)", delay_min,
