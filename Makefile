@@ -183,3 +183,4 @@ figures: $(CELL_MODELS)
 	-CELL_MODELS="$(CELL_MODELS)" POWER_TOOL="$(CHECKER) -threads $(FIGURE_THREADS)" SIM_THREADS=$(FIGURE_THREADS) \
 	  POWER_CORNERS="TT FF" scripts/check_power.sh $(CHECK_NETLIST) $(CHECK_DEF) $(FIGURES)/power > $(FIGURES)/power.log 2>&1
 	python3 scripts/figures.py --power $(FIGURES)/power > $(FIGURES)/figures.txt; status=$$?; cat $(FIGURES)/figures.txt; exit $$status
+include scripts/mutant_proofs.mk
