@@ -12,8 +12,8 @@ every expected word has been taken and no check has failed, and it then
 prints ``BENCH PASS``. A watchdog ends a run that stops making progress.
 
 The bench is built once and run twelve times, with the plusargs listed in
-``design.json``. All twelve take about 4 s of simulation together, well
-inside the sign-off command's 40 s. The bench uses no DPI, writes no file,
+``design.json``. All twelve take 2.9 s of simulation together in the
+sign-off command's bench check, well inside its 40 s. The bench uses no DPI, writes no file,
 never looks inside ``dut`` and overrides no parameter.
 
 Runs
@@ -66,9 +66,15 @@ Runs
      - frames
      - Eight frames under six configuration sets, every field changing at
        every swap, two packets in one blanking, a packet before the first
-       frame, a partial packet, a packet between two lines
+       frame, a partial packet, a packet between two lines. Then frames
+       cut inside a line by a start of frame and by a packet, in a map line
+       and before one, and a map line cut after 64 pixels, which stops the
+       scan of the line before it, each followed by a legal frame. Last, a
+       frame of one 128-pixel line, which closes while the report of the
+       frame before it is still to come
      - R2, S1
-     - every word and report, latency 13
+     - every word and report, latency 13, cut lines, a repeated report and
+       counts left for the next frame, a start of frame that waits
    * - ``test=merge``
      - merge
      - Winners on a group's last lane with the second best on the next
@@ -78,9 +84,14 @@ Runs
      - every valid bit, latency 13
    * - ``test=widths``
      - widths
-     - Frames of width 128, 130, 1916 and 1920
+     - Frames of width 128, 130, 1916 and 1920. Then a frame with lines of
+       64 and 300 pixels among lines of 256, frames of width 100 and 2047,
+       and a frame whose second line runs to 2100 pixels, each followed by
+       a legal frame. The 2047-pixel frame runs under percentile points
+       whose two low bits each move its percentiles
      - R7
-     - every word, latency 13
+     - every word and report, latency 13, rows above from the line buffers,
+       a repeated report
    * - ``test=empty``
      - empty
      - A frame whose every pixel is rejected, a flagged frame, the empty
@@ -115,6 +126,10 @@ Every run also checks the following:
   one, with a beat offered from the first cycle after reset,
 * a word held on an output while ``tready`` is low does not change or
   drop its ``tvalid`` before it is taken,
+* in the runs that measure latency with ``s_axis_tvalid`` held high (all
+  but gaps, backpressure and rptstall), every pixel beat that follows a
+  pixel beat of its own line is taken exactly 4 cycles after it. The first
+  beat of a line and a start of frame may wait for a report entry,
 * no word is left over or missing at the end.
 
 The reset is held for exactly 16 cycles, the minimum length, in every run.
@@ -153,7 +168,87 @@ case still holds the pattern it was built for (for example that a wrong
 merge or a wrong configuration swap would change a word or report of the
 case) and exits with 1 when it does not. The bench cross-checks the case:
 it recomputes from the stimulus how many map words each frame must give and
-where each one comes from, and fails when the files disagree.
+where each one comes from, and fails when the files disagree. It ends a
+line at a frame-closing beat and after 2048 pixels as well as at ``tlast``,
+and it fails on a stream that the interface specification leaves open (a
+map line of fewer than three or more than 2048 pixels). With the 150 words
+of a cut line taken out of the frames case it stopped with "the stimulus
+makes 9550 map words, tests/cases/frames/disp.hex holds 9400".
+
+Streams that break the rules
+----------------------------
+
+The frames and widths cases end with the streams of the interface
+specification's section "Streams that break the rules", each followed by a
+legal frame whose words and reports are checked like any other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Case
+     - Stream
+     - What the model gives
+   * - frames
+     - start of frame after 150 pixels of input line 9
+     - a fourth map line of 150 words, then the frame report
+   * - frames
+     - start of frame after 100 pixels of input line 3
+     - no map line, a frame report of 0 lines
+   * - frames
+     - packet after 120 pixels of input line 9, a new set
+     - a fourth map line of 120 words, the next frame under the new set
+   * - frames
+     - packet after 90 pixels of input line 2
+     - no map line, a frame report of 0 lines
+   * - frames
+     - start of frame after 64 pixels of input line 8, whose line 7 holds a
+       plane at +61 pixels
+     - the report of map line 1 repeats the fields of map line 0, and
+       counts of map line 1 move the ``far`` percentile of a map line of the
+       next frame
+   * - widths
+     - in a frame of width 256, line 7 of 64 pixels and line 9 of 300
+     - map lines of 64 and 300 words, the report of map line 0 repeats
+       the last finished scan, map line 2 takes counts of map line 0, and
+       the rows above past a line's end come from older lines, up to the
+       1920-pixel frame before
+   * - widths
+     - a frame of width 100, a frame of width 2047
+     - as for a legal frame
+   * - widths
+     - input line 1 of 2100 pixels with ``tlast`` only on the last
+     - the 2049th pixel starts input line 2, so the frame has 10 input lines
+
+The model follows the block where the interface specification does. It
+keeps the line buffers of both eyes by groups of eight columns, with the
+pixels last seen at each position, and it refuses a map line that would
+read a column no line has written since power-up. It times the histogram
+scan cycle by cycle from the last word of a map line, and it places the end
+of the next map line from the count of beats between them. That holds only
+when beats are taken back to back, one every 4 cycles, so the model places
+a scan cut short only in cases whose runs hold ``s_axis_tvalid`` high, and
+it refuses a stream where the outcome would depend on a cycle or two. It
+also refuses the streams whose values the interface specification leaves
+open. For the frames and widths cases the generator requires a repeated
+report whose ``near`` percentile differs from that of the line's own words,
+and a later report that the counts left over change, and prints them:
+
+.. code-block:: text
+
+   frames: line reports cut short: [46], differing from the line's own percentiles: [46]
+   frames: line reports with counts left over: [49], differing from the line's own percentiles: [49]
+   widths: percentile points of the 2047-pixel frame: p_near 24, p_far 951
+   widths: line reports cut short: [8], differing from the line's own percentiles: [8]
+   widths: line reports with counts left over: [10], differing from the line's own percentiles: [10]
+
+Before the cases were written, each stream was also run through the RTL
+with a throwaway testbench, to compare the model's rules with the block
+over a range of line lengths, with ``s_axis_tvalid`` held high. All
+matched from 50 pixels up. Map lines beside lines of 40 pixels or fewer
+gave words that the model did not, because the candidates then reach a line
+of the same parity. The window's reach puts that limit near 60 pixels, so
+the interface specification leaves those words open below 64.
 
 The merge case ends with four frames aimed at the uniqueness test. The
 winner computes it as ``u * second > 16 * (second - best)``, which is the
@@ -211,7 +306,7 @@ Figures
      - 13 and 13
    * - ``trigger beat to port register``
      - every run that measures latency
-     - 18 to 18 cycles, over 807 (reset) to 4512 (merge) words
+     - 18 to 18 cycles, over 807 (reset) to 9105 (widths) words
    * - ``input held up to ... cycles``
      - rptstall
      - 18953 cycles at most, five times for 100 cycles or more
@@ -237,7 +332,7 @@ and 242 valid words and no depth-budget flag. Packets P1 ("superseded":
 parallax limit 1, divergence limit -100, ``u = 15``) and P2 ("quiet") then
 arrive in one blanking. Frame 1's reports have no flag and a near
 percentile of -32, as P2 gives, where P1 would have raised the divergence
-flag with both percentiles at 8. The bench takes all 21 reports and 3328
+flag with both percentiles at 8. The bench takes all 60 reports and 9550
 words without a mismatch.
 
 **S2, report backpressure.** In ``test=rptstall`` the report port is
@@ -280,7 +375,10 @@ The sign-off command draws 30 mutants over all modules and 20 more in the
 control logic. The results below are for the default draw before and after
 the changes to the merge and empty cases and to the bench, for the draw with
 ``--seed 2`` after them, and for both draws once the last frame of the
-empty case was added.
+empty case was added. The last rows are for the default draw and the draws
+with ``--seed 2`` and ``--seed 3`` once the frames and widths cases carried
+the streams that break the rules, and for the ``--seed 3`` draw again after
+the changes that its first run called for.
 
 .. list-table::
    :header-rows: 1
@@ -309,6 +407,22 @@ empty case was added.
      - 26 of 30
      - 17 of 20
      - 5, 14, 22, 27, 99, 102, 109
+   * - default, streams that break the rules
+     - 27 of 30
+     - 20 of 20
+     - 4, 12, 27
+   * - ``--seed 2``, streams that break the rules
+     - 27 of 30
+     - 18 of 20
+     - 5, 22, 27, 99, 109
+   * - ``--seed 3``, streams that break the rules
+     - 25 of 30
+     - 18 of 20
+     - 2, 10, 11, 14, 17, 93, 107
+   * - ``--seed 3``, after its changes
+     - SEED3_ALL
+     - SEED3_CONTROL
+     - SEED3_SURVIVORS
 
 Survivor 20 (bit 8 of the winner's ``term_product`` stuck at 0) was real.
 For a valid centre the second best is at most 48, so the product
@@ -366,10 +480,21 @@ now begins with empty lines and ends with clean ones (see S4), and
 keeps the edge, divergence and depth-budget flags of its middle lines,
 which no other case did for the depth-budget flag.
 
-The other seven survivors of that draw cannot be shown with a legal
-stream. Survivors 14, 27 and 99 lie in the input unit's handling of a line
-cut short by a frame close, which only a stream that breaks the interface
-rules reaches.
+Survivors 14 and 102 of that draw were real, and each needed a stream
+that breaks the interface rules. Mutant 14 sets ``emit_first`` on the word
+that a frame close emits first for a cut map line, so the word of column
+N - 3 of a line cut after N pixels leaves with ``tuser`` set. Mutant 102
+loads ``line_near`` in every cycle, which shows only when a map line ends
+during the scan of the one before. The report that the interface
+specification then asks for repeats the ``near`` percentile of the last
+finished scan, while the mutant reports the bin that the stopped scan had
+already found. ``test=frames`` fails on mutant 14 at its first cut map line
+and on mutant 102 at report 46, whose scan the map line cut after 64 pixels
+stops.
+
+The other five survivors of that draw cannot be shown at the ports.
+Survivors 27 and 99 change only the column tags of the words that end a map
+line.
 
 .. list-table::
    :header-rows: 1
@@ -399,18 +524,22 @@ rules reaches.
        toggles the inverted output shows the right value at every load,
        so ``m_axis_disp_tuser`` is unchanged. This holds at 16 and at 32
        lanes.
-   * - 102
-     - ``scan_finish`` stuck at 1 as the load condition of ``line_near``
-     - ``line_near`` is then loaded in every cycle. The monitor reads it
-       only while ``line_done`` is high, which on a legal stream is the
-       cycle after ``scan_finish``, and in that cycle both designs hold the
-       value loaded at the same edge. The values part only when
-       ``line_done`` comes from a line end during a scan. A scan takes ten
-       cycles of rank multiplication, 256 reads, one write for each word
-       that held a count (at most W - 6) and a few cycles of pipeline, under
-       400 cycles at W = 128, while two line ends are at least G W cycles
-       apart (512 at W = 128). Only a line cut short by a frame close gets
-       there.
+   * - 27
+     - bit 1 of the constant in ``end_base + 2`` inverted where a line end
+       loads ``trail_end``, so that tag is two columns low
+     - ``trail_end`` is the column of the last word of a map line that ends
+       while the trailing words of the line before are still being sent,
+       which takes a line of one or two pixels. A word's column reaches only
+       the monitor's edge-zone count, which takes valid words alone. Every
+       word sent in a trailing slot is a border word, because the slot
+       carries a pad or a pixel in column 0, 1 or 2 of the next line, and
+       none of those has a valid census word. The mutant changes no output
+       under any input.
+   * - 99
+     - bit 1 of ``trail_column`` inverted where a line end loads it
+     - ``trail_column`` is the column of the other trailing words, and the
+       reasoning for survivor 27 holds for them too. The mutant changes no
+       output under any input.
    * - 109
      - ``phase3 && pixel_held`` inverted as the load condition of the right
        front end's ``census``
@@ -428,11 +557,11 @@ rules reaches.
 Coverage
 ========
 
-All twelve runs together reach 98.6% of the RTL's lines (931 of 944) and
-98.5% of its branches (391 of 397), against 90% each, with no exclusion. The
-lines left are the input unit's saturation of its line count (frames of
-more than 2047 lines) and its handling of a line cut short by a frame
-close, which only a stream that breaks the interface rules reaches.
+All twelve runs together reach 100% of the RTL's lines (944 of 944) and
+99.7% of its branches (396 of 397), against 90% each, with no exclusion.
+The branch left is the input unit's saturation of its line count (frames of
+more than 2047 lines). The cut lines, short lines and scans cut short of the
+frames and widths cases reach the rest, which no legal stream does.
 
 
 Netlists and equivalence
@@ -462,10 +591,14 @@ it was written; their figures for the final netlist are in run r03.
 What is not tested
 ==================
 
-* Streams that break the interface rules: a start of frame inside a line,
-  lines of another width in one frame, lines shorter than 128 or longer
-  than 1920. The outputs are then unspecified and the model refuses such
-  a stream, so the recovery at the next start of frame is not checked.
+* The streams whose outputs the interface specification leaves open, which
+  the model refuses: map lines beside a line of fewer than 64 pixels, lines
+  of one or two pixels, and a map line of more than 2048 pixels, after
+  which only a reset recovers. The counts of words and reports that the
+  specification gives for the first two are not checked either.
+* A scan cut short in a run with gaps in the input, because the model can
+  place one only when beats are taken back to back. The runs with gaps use
+  the scenes case, which holds no stream that breaks the rules.
 * Frames of more than 2047 lines, where the input unit's line count
   saturates.
 * A reset longer than 16 cycles, two resets close together, a reset during
@@ -475,3 +608,107 @@ What is not tested
   set for 32.
 * Scan shift, the four-state check after reset and idle power are not
   part of the bench; they have their own scripts (below).
+
+Planted faults
+==============
+
+The sign-off configuration plants each fault below in a copy of the
+project and its build, and requires the named run or check to pass without
+it and fail with it. A fault in the design comes back as a patch of the RTL
+or of an SRAM model in ``tests/faults/``, and brings back the failing case
+of one design review finding. A fault in the layout is made by
+``tests/faults/damage.py``, which edits a built netlist or DEF in the copy.
+The commands of those faults keep make from rebuilding the stage that wrote
+the file (``make -o``), so the check reads the damaged file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Fault
+     - What it breaks
+     - Caught by
+   * - ``equal_cost_lowest_index``
+     - Equal costs go to the lowest candidate index (R1).
+     - ``+test=bars``
+   * - ``config_swap_at_frame_start``
+     - The pending set becomes active at the start-of-frame beat (R2).
+     - ``+test=frames``
+   * - ``merge_tail_inside_neighbours``
+     - With the winner on a group's last lane, the next group's best is
+       taken outside its own winner's neighbours (R3).
+     - ``+test=merge``
+   * - ``shared_winner_gate``
+     - The winner root gate takes the window's enable (R4).
+     - ``+test=gaps`` (latency 25 against 13)
+   * - ``lane_order_interleaved``
+     - The lanes are moved to the order 0, 2 ... 30, 31, 29 ... 1 in the
+       placed DEF (R5).
+     - ``make check-floorplan``
+   * - ``partial_line_word``
+     - The last, partly filled word of a line is not written (R7).
+     - ``+test=widths``
+   * - ``sram_write_or``
+     - The histogram SRAM model ORs each write into the old word (R8).
+     - ``+test=bars``
+   * - ``config_capture_at_close``
+     - The pending set is captured when a frame closes (S1).
+     - ``+test=frames``
+   * - ``report_without_reservation``
+     - Map lines and frame closes do not wait for a report entry (S2).
+     - ``+test=rptstall``
+   * - ``pixels_before_frame``
+     - Pixel beats after a reset are taken before a start of frame (S3).
+     - ``+test=reset``
+   * - ``empty_line_stale_percentiles``
+     - An empty line keeps the previous line's percentiles, and they are
+       tested (S4).
+     - ``+test=empty``
+   * - ``line_macro_turned``
+     - One line SRAM in the placed DEF is mirrored (``FS``).
+     - ``make check-floorplan``
+   * - ``scan_enable_tied_off``
+     - One scan flop's ``SE`` is tied to 0 in the final netlist.
+     - ``make check-scan`` (the shift, since the chain trace still passes)
+   * - ``window_gate_bypassed``
+     - The window root gate is replaced by a buffer.
+     - ``make check-gating`` (47.9% of flops gated)
+   * - ``array_cells_slvt``
+     - Every combinational cell of the window, lanes and group stage is
+       made SLVT.
+     - ``make check-vt`` (40.5% SLVT)
+   * - ``core_rows_dropped``
+     - The top 50 rows of the scan stage's DEF are removed.
+     - ``make check-utilisation`` (60.6% at the start of placement)
+   * - ``report_count_unreset``
+     - The report FIFO's entry count loses its reset.
+     - ``make check-xprop`` (RTL run)
+   * - ``output_gate_swapped``
+     - An AND gate of the output unit becomes an OR gate in the final
+       netlist.
+     - ``make equivalence-final``
+   * - ``window_gate_always_on``
+     - The window root gate's enable is tied to 1.
+     - ``make check-power`` (80.5% idle power)
+   * - ``winner_gate_test_enable_high``
+     - The winner root gate's test enable is tied to 1, which is survivor
+       12 of the default mutant draw.
+     - ``make check-power`` (winner gate output moves when idle)
+
+The figures in brackets come from runs of the checks on the final layout of
+run r04.
+
+The idle-power check also requires that no root clock gate output toggles
+in the idle window, because the idle target rests on those gates. The power
+ratio alone is a weak test of them. With the winner gate's test enable tied
+to 1 idle power rose from 6.3% to 18.5% of full load, but with the same
+fault on the histogram gate it rose only to 7.1%, well under the 15% limit,
+since the histogram domain holds 384 flops and its SRAMs count as macro
+power.
+
+Finding R6 has no planted fault. With four disparity credits the workload
+run still passes and prints ``mpixel_per_s`` 242.5, below the 265.6 that
+the throughput goal requires, but the bench itself does not judge the
+figure and the sign-off goal cannot serve as the catching check of a fault.
+The patch ``tests/faults/four_disparity_credits.patch`` is kept for the day
+the workload run fails on a low rate. Finding R9 has no logic to break.
