@@ -294,10 +294,11 @@ Requests that meet
 Streams that break the rules
 ============================
 
-The block takes every beat of any stream at the usual rate and handles each
-line by its own pixel count. An input line of N pixels (3 to 2048) that is
-line 6 or later of its frame gives a map line of N words, with ``tlast`` on
-the last word, and one line report. A line normally ends at its ``tlast``
+Apart from a map line of more than 2048 pixels, the block takes the beats
+of these streams at the usual rate and handles each line by its own pixel
+count. An input line of N pixels (3 to 2048) that is line 6 or later of its
+frame gives a map line of N words, with ``tlast`` on the last word, and one
+line report. A line normally ends at its ``tlast``
 beat. It also ends, without ``tlast``, where a start of frame or a
 configuration beat closes the frame in the middle of it, and after its
 2048th pixel, when the next pixel starts a new line. The latency rule below
@@ -416,12 +417,12 @@ pixels.
 Recovery
 --------
 
-In every case above the block goes on taking beats, and the next start of
-frame opens a frame with the pending configuration. From there on the
-outputs are those of a legal stream, with two exceptions. Counts left by a
-scan cut short can change the percentiles of one of the new frame's first
-two map lines, and after a map line of more than 2048 pixels only a reset
-recovers.
+After every stream above but a map line of more than 2048 pixels, the
+block goes on taking beats, and the next start of frame opens a frame with
+the pending configuration. From there on the outputs are those of a legal
+stream, with one exception. Counts left by a scan cut short can change the
+percentiles of one of the new frame's first two map lines. After a map line
+of more than 2048 pixels only a reset recovers.
 
 Latency and throughput
 ======================

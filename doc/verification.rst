@@ -420,9 +420,9 @@ the changes that its first run called for.
      - 18 of 20
      - 2, 10, 11, 14, 17, 93, 107
    * - ``--seed 3``, after its changes
-     - SEED3_ALL
-     - SEED3_CONTROL
-     - SEED3_SURVIVORS
+     - 28 of 30
+     - 19 of 20
+     - 11, 14, 93
 
 Survivor 20 (bit 8 of the winner's ``term_product`` stuck at 0) was real.
 For a valid centre the second best is at most 48, so the product
@@ -553,6 +553,56 @@ line.
        move the window, so loading in them changes nothing. The mutant
        would show only if the window took the word at the first edge after
        phase 3, which the specification also allows.
+
+Four survivors of the first ``--seed 3`` run were real. Survivors 2 and 10
+hold bit 1 and bit 0 of a packet's ``p_near`` at 1. No earlier packet had
+percentile points whose low bits moved a percentile, because the planes of
+the scenes put hundreds of words into a few bins. The 2047-pixel frame of
+the widths case now has a noisy left eye, and the generator picks ``p_near``
+with both low bits clear and ``p_far`` with both set, where each of those
+bits moves a percentile (24 and 951). ``test=widths`` fails on both
+mutants. Survivor 17 clears the input unit's beat register in the cycle
+after every beat, which loses a beat that has to wait there. Only a
+frame-closing beat waits there, while the previous frame's report is still
+to come, and no earlier case closed frames that close together. The frames
+case now ends with a frame of one 128-pixel line, whose closing start of
+frame waits, and ``test=frames`` fails on the mutant. Survivor 107 never
+asserts the sequencer's own reset copy. The sign-off command runs mutants
+from an all-ones start, whose first edge loads that copy with 1, so the
+power-up reset still works. A later reset, though, leaves the disparity
+credits of the discarded words taken, and the block then takes beats more
+slowly than one a slot. The bench now checks that rate, and ``test=reset``
+fails on the mutant at beat 3913, taken 22 cycles after the one before.
+
+The other three survivors of that draw cannot be shown at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 35 55
+
+   * - Survivor
+     - Mutant
+     - Why no port-level test shows it
+   * - 11
+     - ``winner_enable`` stuck at 1 at the winner root gate
+     - The winner clock then runs in every cycle. As with survivor 12 of the
+       default draw, the extra edges reach only registers whose valid bits
+       are low, so only the idle power shows it.
+   * - 14
+     - bit 3 of the reset value of the left delay line's tags inverted, so
+       that every entry holds ``slot_map`` after a reset
+     - A tag with ``slot_map`` but no pixel starts no word, no line end and
+       no cut, because each of those needs ``out_pixel`` or ``out_cut``,
+       which stay clear. These entries leave the delay line within 63 slots
+       of the reset. The mutant changes no output under any input.
+   * - 93
+     - ``group_valid`` stuck at 1 as the load condition of the winner's
+       ``run_second``
+     - ``run_second`` then also loads in cycles without a group. Those come
+       after the closing group of a pixel, and the uniqueness terms take
+       ``run_second`` in the cycle after that group, before the first extra
+       load. The next pixel's opening group loads it again from its own
+       costs. The mutant changes no output under any input.
 
 Coverage
 ========
