@@ -8,7 +8,7 @@ constraints. Until the clock tree is built, clocks are ideal and parasitics
 are estimated from placement, so those figures are estimates. A routed run
 gives the sign-off command's figures from the extracted layout, with hold at
 the worse of SS and FF. ``runs/signoff.csv`` holds the figures that the
-last recorded sign-off run wrote (r03).
+last recorded sign-off run wrote (r05).
 
 .. list-table::
    :header-rows: 1
@@ -85,3 +85,15 @@ last recorded sign-off run wrote (r03).
      - 7,842
      - 42,142
      - `r04 <r04-eco-stage.rst>`_
+   * - r05
+     - 4539471 (layout), 6f708f8 (sign-off)
+     - 32
+     - GDS, whole sign-off from a clean checkout (SIGNOFF PASS, recorded)
+     - +59.9
+     - 0
+     - +5.8
+     - none after repair (3 edges by 1 track at the first route)
+     - 0
+     - 7,615
+     - 39,546
+     - `r05 <r05-lane-band-and-hold.rst>`_

@@ -188,5 +188,74 @@ Setup lost 27 ps. The worst path is inside the group stage
 margin that came down is not on it. The own checks passed on the final
 netlist (idle power 6.5% of full load, 98.8% of flops gated, 3.5% SLVT,
 54.6% utilization at the start of placement, 16 chains shifted through).
-The whole sign-off of the layout with the bench and the record is in the
-run record of the release sign-off.
+DRC draws
+=========
+
+The drc check runs the deck on 65 of the die's 322 windows of about 10 um a
+draw, and its report names no window. Nine more draws ran on the same final
+GDS (``--seed 2`` to ``10``, each ``-j 3`` with its own ``--out``, three
+side by side, 12 to 13 minutes each), and every one passed:
+
+.. code-block:: text
+
+   --seed 2 ... 10: PASS  drc          3 of 3 items passed, 708 to 765 s
+
+Which windows a draw took was read from the window GDS files that it leaves
+in its folder (``scripts/drc_windows.py``, which takes a window to be the
+grid cell that holds most of its short shapes; two windows of the default
+draw were unsure by that rule). The draws are not uniform: they take the
+standard-cell band below the SRAM row again and again and the windows over
+the SRAMs and the gap between them rarely.
+
+.. code-block:: text
+
+   build/signoff/r05/drc: 65 windows, 65 distinct, 2 unsure, 65 not drawn before, 65 of 322 so far
+   build/signoff/drc-s2/drc: ... 45 not drawn before, 110 of 322 so far
+   build/signoff/drc-s4/drc: ... 22 not drawn before, 156 of 322 so far
+   build/signoff/drc-s7/drc: ... 6 not drawn before, 174 of 322 so far
+   build/signoff/drc-s10/drc: ... 3 not drawn before, 195 of 322 so far
+   checked 195 of 322 windows (61%); not drawn: 127
+   ........#..............      north edge (SRAM row)
+   #..#............#..##..
+   ...#...##.##.#...##....
+   ......###.......###..#.
+   ##...##........#####.#.
+   ...#.....#.#..#######..
+   #.....#..#...#.#######.
+   .#..###.........######.
+   ####..#.##############.
+   #######################      standard-cell band
+   #######################
+   #######################
+   #######################
+   ###.###################      south edge
+
+No violation was found in any draw. 127 windows, nearly all over the SRAMs,
+where only the block's routing and power straps lie, were never drawn and
+are unchecked. The last three draws added 21 windows between them, so
+further draws were not run.
+
+From a clean checkout
+=====================
+
+A fresh clone of commit 6f708f8, with an empty build folder, ran
+``make signoff SIGNOFF_FLAGS=--record`` at 4 threads in 40 minutes: every
+stage from synthesis to GDS and the hand-off views, the final netlist's
+proof (equivalent), the whole sign-off in both modes with the 20 planted
+faults and the 9 rebuilt views, and the own checks. Its final DEF is byte
+for byte the one of the runs above. ``runs/signoff.csv`` comes from this
+run. The lock check had no locked copy beside that folder and did not apply
+there; in the project's checkout it passes.
+
+.. code-block:: text
+
+   PASS  faults       20 of 20 items passed, 372 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS dismon: 29 passed; not applicable: lock, frozen, antenna, levels, record
+   PASS check-power: idle standard-cell power 6.5% of full load, at most 15% (1.609 against 24.819 mW; SS corner, extracted parasitics)
+   own checks passed
+
+Coverage is 100% of lines and 99.7% of branches, and the mutant draw
+catches 27 of 30 and 20 of 20 (survivors 4, 12 and 27, see the
+verification plan).
+
