@@ -34,8 +34,8 @@ Runs
        from -60 to +58, with ``s_axis_tvalid`` held high and both outputs
        ready, then 3000 cycles without input
      - R6
-     - every word, latency 13, ``mpixel_per_s``, the busy and idle windows
-       used for power
+     - every word, latency 13, one pixel beat every 4 cycles across lines,
+       ``mpixel_per_s``, the busy and idle windows used for power
    * - ``test=scenes``
      - scenes
      - Two 256-pixel frames of textured planes with whole and fractional
@@ -129,7 +129,11 @@ Every run also checks the following:
 * in the runs that measure latency with ``s_axis_tvalid`` held high (all
   but gaps, backpressure and rptstall), every pixel beat that follows a
   pixel beat of its own line is taken exactly 4 cycles after it. The first
-  beat of a line and a start of frame may wait for a report entry,
+  beat of a line and a start of frame may wait for a report entry. The
+  workload run holds every pixel beat after the first to 4 cycles, across
+  line ends too, because its one frame of 1920-pixel lines never waits for
+  a report. The rule applies only while ``s_axis_tvalid`` and both output
+  ``tready`` have stayed high since the beat before,
 * no word is left over or missing at the end.
 
 The reset is held for exactly 16 cycles, the minimum length, in every run.
@@ -695,6 +699,10 @@ the file (``make -o``), so the check reads the damaged file.
      - The lanes are moved to the order 0, 2 ... 30, 31, 29 ... 1 in the
        placed DEF (R5).
      - ``make check-floorplan``
+   * - ``four_disparity_credits``
+     - The disparity output has four credits at 32 lanes instead of six
+       (R6).
+     - ``+test=workload`` (a beat taken 10 cycles after the one before)
    * - ``partial_line_word``
      - The last, partly filled word of a line is not written (R7).
      - ``+test=widths``
@@ -756,9 +764,8 @@ fault on the histogram gate it rose only to 7.1%, well under the 15% limit,
 since the histogram domain holds 384 flops and its SRAMs count as macro
 power.
 
-Finding R6 has no planted fault. With four disparity credits the workload
-run still passes and prints ``mpixel_per_s`` 242.5, below the 265.6 that
-the throughput goal requires, but the bench itself does not judge the
-figure and the sign-off goal cannot serve as the catching check of a fault.
-The patch ``tests/faults/four_disparity_credits.patch`` is kept for the day
-the workload run fails on a low rate. Finding R9 has no logic to break.
+The workload run catches ``four_disparity_credits`` on the slot rule of
+the interface specification, not on the throughput goal of the sign-off
+limits. With four credits the first map words of input line 6 use them up,
+and beat 11592 is taken 10 cycles after the one before. Finding R9 has no
+logic to break.

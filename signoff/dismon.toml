@@ -61,6 +61,11 @@ patch = "tests/faults/shared_winner_gate.patch"
 fails = "bench:run/test=gaps,seed=2"
 
 [[fault]]
+name = "four_disparity_credits"
+patch = "tests/faults/four_disparity_credits.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
 name = "partial_line_word"
 patch = "tests/faults/partial_line_word.patch"
 fails = "bench:run/test=widths"

@@ -83,6 +83,7 @@ module dismon_tb;
   bit workload = 1'b0;
   bit mid_reset = 1'b0;
   bit check_pace = 1'b0;
+  bit pace_across_lines = 1'b0;
 
   // Case data, where bit 19 (bit 67 for reports) set marks an entry that no file line has filled
   logic [19:0] stim [MAX_BEATS];
@@ -165,6 +166,7 @@ module dismon_tb;
   int dropped_after_reset = 0;
   int last_accept_cycle = 0;
   int last_accept_resets = 0;
+  bit offered_steady = 1'b0;
   int paced_beats = 0;
 
   // Clock
@@ -433,6 +435,7 @@ module dismon_tb;
         case_name = "workload";
         workload = 1'b1;
         measure_latency = 1'b1;
+        pace_across_lines = 1'b1;
       end
       "scenes", "bars", "frames", "merge", "widths", "empty": begin
         case_name = test_name;
@@ -498,6 +501,26 @@ module dismon_tb;
       3: return 90;
       default: return 100;
     endcase
+  endfunction
+
+  // Pixel beats that must follow the beat before them by one slot. A start of frame can wait for
+  // the previous frame's report and a line's first beat for a report entry, so in general only
+  // beats inside a line count. The workload's one frame of long lines never waits, so there every
+  // pixel beat counts.
+  function automatic bit paced_beat(input int index);
+    if (stim[index][17] || stim[index - 1][17])
+      return 1'b0;
+    if (pace_across_lines)
+      return 1'b1;
+    return !stim[index][16] && !stim[index - 1][18] && !stim[index - 1][16];
+  endfunction
+
+  function automatic string beat_text(input int index);
+    if (stim[index][16])
+      return "a start of frame";
+    if (stim[index - 1][18])
+      return "the first beat of a line";
+    return "inside a line";
   endfunction
 
   // Gap after an accepted beat
@@ -756,23 +779,27 @@ module dismon_tb;
         end
       end
 
+      // Input offered without a break and both outputs ready since the last acceptance
+      if (!s_axis_tvalid || !m_axis_disp_tready || !m_axis_rpt_tready)
+        offered_steady = 1'b0;
+
       // Input
       if (s_axis_tvalid && s_axis_tready === 1'b1) begin
         accept_cycle[beat_index] = cycle;
 
-        // A beat that starts a frame can wait for the previous frame's report, and a line's first
-        // beat for a report entry, so only pixel beats that follow a pixel beat of their line count.
-        if (check_pace && beat_index > 0 && last_accept_resets == reset_count && stim[beat_index][17:16] == 2'b00 &&
-            stim[beat_index - 1][18:16] == 3'b000) begin
+        if (check_pace && beat_index > 0 && last_accept_resets == reset_count && offered_steady &&
+            paced_beat(beat_index)) begin
           paced_beats++;
           if (cycle - last_accept_cycle != SLOT_CYCLES) begin
-            fail($sformatf("input beat %0d was taken %0d cycles after the one before it in its line, expected %0d",
-                           beat_index, cycle - last_accept_cycle, SLOT_CYCLES));
+            fail($sformatf("input beat %0d (%s) was taken %0d cycles after the beat before it, expected %0d %s",
+                           beat_index, beat_text(beat_index), cycle - last_accept_cycle, SLOT_CYCLES,
+                           "with s_axis_tvalid held high and both outputs ready"));
             return;
           end
         end
         last_accept_cycle = cycle;
         last_accept_resets = reset_count;
+        offered_steady = 1'b1;
         if (!stim[beat_index][17]) begin
           pixel_beats++;
           if (first_pixel_cycle < 0) begin
@@ -876,7 +903,9 @@ module dismon_tb;
         return;
       end
     end
-    if (check_pace)
+    if (check_pace && pace_across_lines)
+      $display("%0d pixel beats taken %0d cycles after the one before, across lines", paced_beats, SLOT_CYCLES);
+    else if (check_pace)
       $display("%0d pixel beats taken %0d cycles after the one before in their line", paced_beats, SLOT_CYCLES);
     if (measure_latency) begin
       if (latency_count > 0) begin
