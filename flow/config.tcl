@@ -78,6 +78,10 @@ set sram_clock_buffer BUFx4_ASAP7_75t_L
 set setup_margin 10
 set hold_margin 4
 
+# ECO
+# The hand-off's port check takes pin transitions up to this value at clk and every input.
+set handoff_pin_transition 40
+
 # routing and fill
 set min_routing_layer M2
 set max_routing_layer M7

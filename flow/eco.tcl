@@ -1,21 +1,51 @@
-# ECO on the routed database: judge timing on the routed extraction at both corners and, where a
-# path misses (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN, in ps, default 0), repair it with buffers and
-# sizing, re-place only the changed cells and reroute only their nets. With nothing to repair
-# the routed database passes on unchanged.
+# ECO on the routed database: judge timing on the routed extraction at both corners, with the
+# ports taken as the hand-off views are read, and where a path misses (ECO_SETUP_MARGIN,
+# ECO_HOLD_MARGIN, in ps, default 0), repair it with buffers and sizing, re-place only the
+# changed cells and reroute only their nets. With nothing to repair the routed database passes
+# on unchanged.
 
 set stage_corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
 load_stage route
-read_constraints_after_tree func
+
+# Ports at the hand-off's pin transitions
+# The hand-off's budgets count from the clk pin at an ideal edge, while the views' hold arcs are
+# read at transitions up to handoff_pin_transition at clk and at the data pin. A slower clk edge
+# delays the tree by a few picoseconds that the budget doesn't move by, and that came out of the
+# scan inputs' hold. The ECO therefore times the ports as the views are read: no driving cell,
+# that transition at every input, and each input's earliest arrival moved back by the tree's shift.
+set channel [open constraints/dismon.sdc]
+set lines [lsearch -all -inline -not -regexp [split [read $channel] \n] {^\s*set_driving_cell}]
+close $channel
+file mkdir $flow_dir/eco
+set eco_constraints $flow_dir/eco/eco_constraints.sdc
+set channel [open $eco_constraints w]
+puts $channel [join $lines \n]
+close $channel
+read_constraints_after_tree func $eco_constraints
 set_estimates
-set setup_target [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
-set hold_target [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
 
 # The route stage's extraction, for both corners, since one set of RC rules serves both. It is
 # read rather than made here, because extraction drops the router's patches from the database.
 foreach timing_corner $stage_corners {
   read_spef -corner $timing_corner $flow_dir/route/$design.spef
 }
+
+set ideal_arrival {}
+foreach timing_corner $stage_corners {
+  dict set ideal_arrival $timing_corner [mean_clock_arrival clk $timing_corner]
+}
+set_input_transition $handoff_pin_transition [all_inputs]
+set tree_shift 0.0
+foreach timing_corner $stage_corners {
+  set shift [expr {[mean_clock_arrival clk $timing_corner] - [dict get $ideal_arrival $timing_corner]}]
+  set tree_shift [expr {max($tree_shift, $shift)}]
+}
+set data_inputs [all_inputs -no_clocks]
+set_input_delay {*}[at_mean_arrival clk] -min [expr {-$tree_shift}] $data_inputs
+puts [format "ECO: ports at %s ps transitions, earliest inputs %.1f ps sooner" $handoff_pin_transition $tree_shift]
+set setup_target [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+set hold_target [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
 
 set summary [list [timing_line "routed"]]
 set setup_worst [sta::worst_slack -max]

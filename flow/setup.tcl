@@ -52,9 +52,9 @@ proc save_stage {stage} {
 
 # Constraints of one mode. A finding of check_setup stops the run, so that an unconstrained
 # endpoint or an unclocked register can't slip through.
-proc read_constraints {mode} {
+proc read_constraints {mode {constraints constraints/dismon.sdc}} {
   set ::dismon_mode $mode
-  read_sdc constraints/dismon.sdc
+  read_sdc $constraints
   set report $::flow_dir/check_setup_$mode.txt
   check_setup -verbose > $report
   set findings [string trim [read [set channel [open $report]]][close $channel]]
@@ -72,9 +72,9 @@ proc set_estimates {} {
 
 # Once the clock tree is built, the constraints are read again so that port budgets count
 # from the tree's mean arrival at the registers.
-proc read_constraints_after_tree {mode} {
+proc read_constraints_after_tree {mode {constraints constraints/dismon.sdc}} {
   set ::clock_tree_built 1
-  read_constraints $mode
+  read_constraints $mode $constraints
 }
 
 # One line of the worst slacks over the corners, for a stage's summary
