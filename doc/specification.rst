@@ -42,9 +42,10 @@ Parameters
 31,828 standard cells at 16 lanes and 38,305 at 32 lanes, so 32 lanes comes
 nearer the requirements' estimate of 48,000 placed cells. The planned size is
 corrected to the routed block's 42,142 standard cells at 32 lanes, the clock
-tree, scan and hold repair included (run r03), plus the eight SRAMs. At 32 lanes
-the block carries 265.6 Mpixel/s, twice the 132.8 Mpixel/s of the 16-lane
-plan, because the lane count was chosen for size and not for speed.
+tree, scan and hold repair included (run r03), plus the eight SRAMs. The
+layout of release 1.0 (run r06) has 39,570. At 32 lanes the block carries
+265.6 Mpixel/s, twice the 132.8 Mpixel/s of the 16-lane plan, because the
+lane count was chosen for size and not for speed.
 
 Algorithm
 =========
@@ -831,7 +832,7 @@ nearest to the registers' mean arrival. Port budgets count from the mean
 arrival at the registers (see the interface specification), so the
 registers next to the ports must lie close to that mean.
 
-Measured on the routed and extracted block (run r05, the project's clock
+Measured on the routed and extracted block (run r06, the project's clock
 report, arrival midway between early and late):
 
 .. list-table::
@@ -957,6 +958,17 @@ and sizing, legalises only the new and resized cells, removes the wires of
 every net whose cells changed and routes those nets again. Where every path
 meets its target, the routed database passes to the fill stage unchanged.
 The targets are 0 ps of setup and hold slack unless a run sets others.
+
+The ECO stage times the ports as an SoC reads the hand-off views, which is
+stricter than the constraints at the inputs. The views' arcs are read at pin
+transitions up to 40 ps, and their budgets count from the ``clk`` pin at an
+ideal edge. A 40 ps edge at ``clk`` delays the tree by up to 11.5 ps, which
+the budgets do not move by, so the ECO drops the inputs' driving cell, sets
+40 ps at every input and moves every input's earliest arrival back by that
+delay. In run r05 the driving cell had hidden this, and the views missed the
+scan inputs' hold by 1.0 ps. In run r06 the ECO stage added 24 hold buffers
+and resized 10 cells on the paths from the scan inputs to their first
+flops, and routed 56 nets again.
 
 Timing repair after the tree and after global routing aims at 10 ps of setup
 and 4 ps of hold slack beyond the constraints. The hold margin covers the

@@ -623,18 +623,19 @@ Netlists and equivalence
 
 The sign-off command runs the twelve runs of this bench on the synthesized
 and on the final netlist, each from three random start states and from all
-ones. In runs r03 and r04 all 24 passed, with the latency of 13 cycles on
+ones. In runs r03 to r06 all 24 passed, with the latency of 13 cycles on
 both netlists.
 
 The flow proves the placed netlist (``make equivalence``, in CI) and the
 final netlist (``make equivalence-final``, in ``make signoff``) equal to the
 RTL, with ``scan_en`` held at 0 and the scan outputs left out. The final
-netlist of run r04 proved equal. A copy of that netlist with one AND gate
-of the configuration unit changed to an OR gate was reported not
-equivalent, so the proof does fail on a bad netlist. The sign-off command's
-own comparison of the final netlist with the RTL leaves 554 of its compare
-points to random simulation, because synthesis joins equal bits of the
-lanes' popcount quarters; this proof does not depend on pairing them.
+netlists of runs r04 to r06 proved equal. A copy of the netlist of r04 with
+one AND gate of the configuration unit changed to an OR gate was reported
+not equivalent, so the proof does fail on a bad netlist. The sign-off
+command's own comparison of the final netlist with the RTL leaves 552 of
+its 38,045 compare points (554 in run r04) to random simulation, because
+synthesis joins equal bits of the lanes' popcount quarters; this proof does
+not depend on pairing them.
 
 The project's own checks of the final netlist are the four-state run from
 reset (no control output unknown after reset), the scan shift through all

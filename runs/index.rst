@@ -8,7 +8,7 @@ constraints. Until the clock tree is built, clocks are ideal and parasitics
 are estimated from placement, so those figures are estimates. A routed run
 gives the sign-off command's figures from the extracted layout, with hold at
 the worse of SS and FF. ``runs/signoff.csv`` holds the figures that the
-last recorded sign-off run wrote (r05).
+last recorded sign-off run wrote (r06).
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +97,15 @@ last recorded sign-off run wrote (r05).
      - 7,615
      - 39,546
      - `r05 <r05-lane-band-and-hold.rst>`_
+   * - r06
+     - 1f04e04
+     - 32
+     - GDS through the ECO stage (24 hold buffers on the scan inputs), whole sign-off from a clean checkout (SIGNOFF PASS, recorded), release 1.0
+     - +59.9
+     - 0
+     - +8.4
+     - as r05
+     - 0
+     - 7,617
+     - 39,570
+     - `r06 <r06-release.rst>`_

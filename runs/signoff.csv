@@ -6,15 +6,15 @@ dismon,bench_idle_start_ns,59608.1
 dismon,bench_latency_max_cycles,13
 dismon,bench_latency_min_cycles,13
 dismon,bench_mpixel_per_s,265.625
-dismon,cell_area_um2,7615.25
+dismon,cell_area_um2,7617.29
 dismon,core_area_um2,30019.1
 dismon,die_area_um2,30792.8
 dismon,excepted_endpoints,0
 dismon,exceptions,2
-dismon,hold_slack_ns,0.005825
+dismon,hold_slack_ns,0.008434
 dismon,period_ns,0.941
-dismon,power_mw,70.4688
-dismon,setup_slack_ns,0.059893
+dismon,power_mw,70.4696
+dismon,setup_slack_ns,0.059894
 dismon,synth_cells,36150
 dismon,timed_endpoints,53288
-dismon,wire_length_um,394157
+dismon,wire_length_um,394185
