@@ -115,6 +115,42 @@ The same run on the layout of r05 with ``--release``, before the ECO
 change, also passed (31 checks, record included), so the release bars add
 nothing that this block failed.
 
+Release run
+===========
+
+The release run took a fresh clone of commit c4c973c, which adds the
+release notes and these records to the layout of 1f04e04. It had an empty
+build folder and sat beside the locked limits. It ran
+``make signoff SIGNOFF_FLAGS=--release`` at 4 threads in 35 minutes, with
+every stage rebuilt, the final netlist's proof, the sign-off with the
+release bars, and the own checks. The report holds ``release: true`` and no
+check left out, and the record check compared the run's figures with
+``runs/signoff.csv`` of the run above:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      9 of 9 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 392 s
+   PASS  drc          3 of 3 items passed, 1267 s
+   PASS  faults       21 of 21 items passed, 370 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS dismon: 31 passed; not applicable: frozen, antenna, levels
+   PASS check-power: idle standard-cell power 6.5% of full load, at most 15% (1.610 against 24.820 mW; SS corner, extracted parasitics)
+   own checks passed
+
+Its figures equal those of the run above to the last digit (setup
++59.894 ps, hold +8.434 ps, 7,617.3 um2, 70.47 mW).
+
+CI
+==
+
+``.ci/run`` on another fresh clone of commit c4c973c, with ``HOME`` set to
+an empty folder, passed in 7.5 minutes: the source checks (lock, design,
+bench, coverage, mutants), the flow through global placement, the
+floorplan check, the placed netlist's proof (equivalent) and the early
+sign-off.
+
 DRC draws
 =========
 
