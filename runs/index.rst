@@ -100,7 +100,7 @@ last recorded sign-off run wrote (r06).
    * - r06
      - 1f04e04 (layout), c4c973c (release run)
      - 32
-     - GDS through the ECO stage (24 hold buffers on the scan inputs), whole sign-off from a clean checkout (SIGNOFF PASS, recorded), release run (SIGNOFF PASS with --release), release 1.0
+     - GDS through the ECO stage (24 hold buffers on the scan inputs), whole sign-off from a clean checkout (SIGNOFF PASS, recorded), release run (SIGNOFF PASS with --release, repeated at 1f71247 on a new machine), release 1.0
      - +59.9
      - 0
      - +8.4

@@ -171,3 +171,28 @@ A first set of draws compared the new DEF with a GDS that
 ``make handoff-views`` had not streamed again, and failed on 461 missing
 wires; the GDS is a target of ``make signoff`` and ``make handoff``, not of
 ``make handoff-views``, and the draws were run again on a fresh GDS.
+
+Release run repeated on a new machine
+=====================================
+
+The release run and CI were run again on a new machine with an empty
+cache, from fresh clones of commit 1f71247, which adds only these records
+to the release commit. ``make signoff SIGNOFF_FLAGS=--release`` at 4
+threads, beside the locked limits, took 46 minutes and again ended in
+``SIGNOFF PASS`` with ``release: true`` and no check left out. The record
+check found every figure equal to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      9 of 9 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 678 s
+   PASS  drc          3 of 3 items passed, 1548 s
+   PASS  faults       21 of 21 items passed, 563 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS dismon: 31 passed; not applicable: frozen, antenna, levels
+   PASS check-power: idle standard-cell power 6.5% of full load, at most 15% (1.610 against 24.820 mW; SS corner, extracted parasitics)
+   own checks passed
+
+``.ci/run``, started with no environment but ``PATH``, ``PYTHON_EXE`` and
+an empty ``HOME``, passed in 7.7 minutes.
