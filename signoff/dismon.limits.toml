@@ -1,5 +1,6 @@
 kind = "block"
 kit = "asap7"
+# ceiling at twice the estimate of about 48,000 placed cells, because synthesis settings move the count widely
 cells = 96000
 
 [limits]
