@@ -13,7 +13,7 @@ SDC := constraints/dismon.sdc
 
 all: place
 
-ci: bench place check-floorplan equivalence early
+ci: bench place check-floorplan equivalence early eco-bench
 
 # sign-off checks that need only the sources: lock, design, testbench, coverage, mutants
 bench:
@@ -73,13 +73,17 @@ $(FLOW)/route/dismon.odb: $(FLOW)/groute/dismon.odb flow/route.tcl flow/setup.tc
 	mkdir -p $(@D)
 	$(call layout_run,$(@D)/route,flow/route.tcl)
 
-# ECO on the routed database; it passes the database on unchanged when every path meets its target
+# ECO on the routed database; it passes the database on unchanged when every path meets its target.
+# A functional ECO (eco/) gives the stage its own start and script.
+ECO_STAGE_INPUTS ?= $(FLOW)/route/dismon.odb
+ECO_STAGE_SCRIPT ?= flow/eco.tcl
 eco: $(FLOW)/eco/dismon.odb
 
 $(FLOW)/eco/dismon.odb: THREADS := $(ROUTE_THREADS)
-$(FLOW)/eco/dismon.odb: $(FLOW)/route/dismon.odb flow/eco.tcl flow/setup.tcl flow/config.tcl $(SDC)
+$(FLOW)/eco/dismon.odb: $(ECO_STAGE_INPUTS) $(ECO_STAGE_SCRIPT) flow/setup.tcl flow/config.tcl $(SDC)
 	mkdir -p $(@D)
-	$(call layout_run,$(@D)/eco,flow/eco.tcl)
+	ECO_START=$(word 1,$(ECO_STAGE_INPUTS)) ECO_NETLIST=$(word 2,$(ECO_STAGE_INPUTS)) \
+	  $(call layout_run,$(@D)/eco,$(ECO_STAGE_SCRIPT))
 
 $(FLOW)/final/dismon.odb: $(FLOW)/eco/dismon.odb flow/final.tcl flow/report.tcl flow/hold_report.tcl scripts/clock_report.tcl flow/setup.tcl flow/config.tcl $(SDC)
 	mkdir -p $(@D)
@@ -138,9 +142,10 @@ $(HANDOFF)/dismon.%: $(FLOW)/final/dismon.odb
 	cp $(FLOW)/final/dismon.$* $@
 
 .PHONY: handoff-views
+HANDOFF_COPY ?= handoff
 handoff-views: $(addprefix $(HANDOFF)/,$(VIEWS))
-	mkdir -p handoff
-	cp $^ handoff/
+	mkdir -p $(HANDOFF_COPY)
+	cp $^ $(HANDOFF_COPY)/
 
 # checks
 check-floorplan: $(FLOW)/place/dismon.odb
@@ -160,10 +165,12 @@ early: $(FLOW)/place/dismon.odb
 
 # Whole sign-off: every stage from the sources to GDS and the hand-off views, then every check
 # of the configuration in both modes
-# The whole sign-off, then the project's own checks; both run even when the first fails.
+# The whole sign-off, then the project's own checks, then the same for the ECO of release 1.1;
+# each runs even when one before it fails.
 signoff: $(FLOW)/final/dismon.gds $(FLOW)/final/dismon.png handoff equivalence-final
 	status=0; signoff run signoff/dismon.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; exit $$status
 
 clean-flow:
 	rm -rf $(FLOW)
@@ -184,3 +191,4 @@ figures: $(CELL_MODELS)
 	  POWER_CORNERS="TT FF" scripts/check_power.sh $(CHECK_NETLIST) $(CHECK_DEF) $(FIGURES)/power > $(FIGURES)/power.log 2>&1
 	python3 scripts/figures.py --power $(FIGURES)/power > $(FIGURES)/figures.txt; status=$$?; cat $(FIGURES)/figures.txt; exit $$status
 include scripts/mutant_proofs.mk
+include eco/recovery/eco.mk
