@@ -36,11 +36,13 @@ eco-layout: $(ECO_DIR)/design.json $(FLOW)/final/dismon.odb
 eco-equivalence: eco-layout
 	$(ECO_MAKE) equivalence-final
 
+ECO_VIEW_LINE := Generated from the ECO layout of release 1.1 by make eco-handoff, and copied into handoff-1.1/ by make eco-handoff-views
+
 eco-handoff: eco-layout
-	$(ECO_MAKE) handoff
+	$(ECO_MAKE) VIEW_LINE="$(ECO_VIEW_LINE)" handoff
 
 eco-handoff-views: eco-layout
-	$(ECO_MAKE) HANDOFF_COPY=handoff-1.1 handoff-views
+	$(ECO_MAKE) VIEW_LINE="$(ECO_VIEW_LINE)" HANDOFF_COPY=handoff-1.1 handoff-views
 
 # The project's own checks run in the patched copy, so that they read its bench and cases.
 ECO_CHECK_VARS = CHECKS=$(ECO_CHECKS) CHECK_NETLIST=$(abspath $(ECO_DIR)/final/dismon.v) \
