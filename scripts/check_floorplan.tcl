@@ -21,11 +21,12 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 lassign [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]] core_x0 core_y0 core_x1 core_y1
 
-# utilization
+# utilization, without the fillers of a routed layout
 set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match FILLER* [$master getName]]} continue
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   set cell_area [expr {$cell_area + $area}]
   if {[$master isBlock]} { lappend macros $inst }
@@ -131,15 +132,16 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach layer_name {M8 M9} {
-      if {[string match *$layer_name* [$wire getRawWireData]]} { incr high_pins }
-    }
-  }
+# Signal wires of a routed layout are read from the DEF's NETS section, which a placed one
+# has without wiring.
+set channel [open $def_file]
+set in_nets 0
+while {[gets $channel line] >= 0} {
+  if {[regexp {^NETS } $line]} { set in_nets 1 }
+  if {[regexp {^END NETS} $line]} break
+  if {$in_nets && [regexp {\m(M8|M9)\M} $line]} { incr high_pins }
 }
+close $channel
 if {$high_pins} { fail "$high_pins signal shapes above $max_routing_layer" } else { pass "signals stay at or below $max_routing_layer" }
 
 # lanes west to east in the folded order
