@@ -294,15 +294,16 @@ Requests that meet
 Streams that break the rules
 ============================
 
-Apart from a map line of more than 2048 pixels, the block takes the beats
-of these streams at the usual rate and handles each line by its own pixel
-count. An input line of N pixels (3 to 2048) that is line 6 or later of its
-frame gives a map line of N words, with ``tlast`` on the last word, and one
-line report. A line normally ends at its ``tlast``
-beat. It also ends, without ``tlast``, where a start of frame or a
-configuration beat closes the frame in the middle of it, and after its
-2048th pixel, when the next pixel starts a new line. The latency rule below
-holds for the words of all these lines.
+The block takes the beats of these streams at the usual rate and handles
+each line by its own pixel count. An input line of N pixels (3 to 2048)
+that is line 6 or later of its frame gives a map line of N words, with
+``tlast`` on the last word, and one line report. A line normally ends at
+its ``tlast`` beat. It also ends, without ``tlast``, where a start of frame
+or a configuration beat closes the frame in the middle of it, and after its
+2048th pixel exactly as if that pixel carried ``tlast``, so that the next
+pixel starts a new line. The latency rule below holds for the words of all
+these lines. This is the behaviour of release 1.1. Release 1.0 differs in
+three streams, which are listed at the end of this section.
 
 .. list-table::
    :header-rows: 1
@@ -328,12 +329,13 @@ holds for the words of all these lines.
        line of 2048 pixels puts every column in the edge zones, because the
        frame width is held modulo 2048
    * - a line of more than 2048 pixels
-     - before line 6, the 2049th pixel starts the next line of the frame. In
-       a map line the words of the next line join its map line, and the
-       number of words is unspecified
-     - after a map line of more than 2048 pixels, line reports are numbered
-       and assigned one line late, a frame report waits for a line of a later
-       frame, and the input can stop. Only a reset recovers
+     - the line ends after its 2048th pixel, and its remaining pixels make
+       the next lines of the frame, again of up to 2048 pixels. From line 6
+       on each of these lines gives its own map line. A first line of more
+       than 2048 pixels sets the frame width as a first line of 2048 pixels
+       does
+     - one line report for each of these map lines, counted among the
+       frame's map lines
    * - pixel beats while no frame is open
      - none
      - none
@@ -367,7 +369,10 @@ Lines beside a short line
 
 The words of a map line follow these rules only when the lines just before
 and after it in the stream have at least 64 pixels, and when a next frame's
-first line that follows it has at least 72. Otherwise candidates near the
+first line that follows it and ends at its ``tlast`` has at least 72. A
+first line that a frame close cuts sets no frame width, so 64 pixels are
+enough there. The rest of a line of more than 2048 pixels counts as a line
+of its own here. Otherwise candidates near the
 ends of the map line can reach the census words of the line two lines away,
 which carry the same line parity, and its last words can take the next
 frame's width for their edge zones. The values of its words and its report
@@ -406,23 +411,66 @@ that scan stops there:
   its valid word count and empty flag cover its own words only. Its scan
   then clears the bank.
 
+After the first frame report that follows a scan cut short, both banks are
+cleared, one word of each a cycle, for 256 cycles. Counted from the cycle in
+which the frame report is pushed (cycle 0), the bank writes take the edges
+that end cycles 3 to 258, or 4 to 259 when the histogram clock was off in
+cycle 1. The frame report comes after the frame's last line report, so
+after its last scan, and a new frame's first map word reaches the
+histogram at least 3,000 cycles after the last word of the frame before.
+A frame that starts after a scan cut short therefore finds both banks
+empty. No bank read is issued while the clear runs. A map word that reaches
+the histogram during the clear is not counted in its bin, and a scan that
+meets the clear waits for it and then reads zeros, which also lets the next
+map line cut that scan short. The empty flag, ``near``, ``far``, valid
+word count and flags of such map lines, and the fields of their frame
+report built from them, are then unspecified. Their line number,
+edge-zone count and frame number stay exact. That needs a frame whose first map words follow its
+start within about 800 cycles, and so lines of fewer than 128 pixels before
+its first map line, which breaks the rules again. A stream that never sets
+off a clear, such as every legal one, gives the same bank accesses as
+release 1.0.
+
 For example, in a frame of width 256 whose map line 1 has 64 pixels, with
 ``s_axis_tvalid`` held high, map line 1 ends 256 cycles after map line 0.
 The report of map line 0 repeats the fields of the last finished scan. The
 scan reads pair 250 (disparities near +61 pixels) no earlier than cycle
 261, so counts of map line 0 there are still in the bank. They pull down
 the ``far`` percentile of map line 2 when that line has words beyond +61
-pixels.
+pixels. When map line 1 is the frame's last, the clear after its frame
+report takes the counts away, and the next frame's map lines are those of
+the same frame sent alone.
 
 Recovery
 --------
 
-After every stream above but a map line of more than 2048 pixels, the
-block goes on taking beats, and the next start of frame opens a frame with
-the pending configuration. From there on the outputs are those of a legal
-stream, with one exception. Counts left by a scan cut short can change the
-percentiles of one of the new frame's first two map lines. After a map line
-of more than 2048 pixels only a reset recovers.
+After every stream above, the block goes on taking beats, and the next
+start of frame opens a frame with the pending configuration. From there on
+the outputs are those of a legal stream. What a frame that is already open
+does with a line that breaks the rules is as given above.
+
+A closing beat that waits for the previous frame's report (``s_axis_tready``
+low) does not stop the pad slots that push that frame's last words out of
+the delay line, even when it cuts a line.
+
+Release 1.0
+-----------
+
+Release 1.0 recovers at the next start of frame in all but three of these
+streams:
+
+* After a map line of more than 2048 pixels, line reports are numbered and
+  assigned one line late, a frame report waits for a line of a later frame,
+  and the input can stop. The 2049th pixel starts the next line before
+  line 6, as in release 1.1, but in a map line the words of the next line
+  join the long map line. Only a reset recovers.
+* Counts left by a scan cut short can change the percentiles of the next
+  frame's map line 0.
+* A frame that follows straight on from another frame and whose first line
+  is cut by a start of frame or a configuration beat after 67 pixels or
+  fewer stops the input for good. The closing beat waits for the previous
+  frame's report, which waits for words that only pad slots would push out,
+  and an open line holds the pad slots back. Only a reset recovers.
 
 Latency and throughput
 ======================

@@ -208,7 +208,9 @@ The datapath advances in slots of ``G`` cycles. A slot carries one pixel
 pair, or none (a pad slot). Every accepted pixel beat of an open frame
 starts exactly one slot. After the last pixel of a line, when the next line
 has not begun, the sequencer runs pad slots until the previous line has
-drained, so pad slots never lie inside a line. The group phase counts 0 to
+drained, so pad slots never lie inside a line. In release 1.1 a line that
+a closing beat cuts also lets them run while that beat waits for the
+previous frame's report (see Release 1.1). The group phase counts 0 to
 ``G - 1`` within a slot.
 
 A slot starts only when:
@@ -506,7 +508,9 @@ the pipeline is empty and the last scan has ended, the gate is off.
 
 A line end during a scan occurs only in an illegal stream. The histogram
 then ends the old scan at once with a ``line_done``, so that every map
-line still gets one line report.
+line still gets one line report. In release 1.1 it also notes that the old
+bank keeps counts, and clears both banks after the next frame report (see
+Release 1.1).
 
 Monitor and reports
 -------------------
@@ -1068,3 +1072,58 @@ The core was sized for a starting utilization of 54% (see Floorplan). After
 the freeze an RTL change needs a reason from a report, a review or a failing
 test, named in its commit message, and a change that moves the outline
 needs the same.
+
+Release 1.1
+===========
+
+Release 1.1 changes the frozen RTL by a patch that the build applies to a
+copy (``eco/recovery/rtl.patch``), and the routed 1.0 layout by a scripted
+ECO (``eco/recovery/functional_eco.tcl``). The change makes the block recover
+at the next start of frame after every stream that breaks the interface
+rules, and leaves every legal stream as it was, cycle for cycle. Its review
+is in the design review results, findings E1 to E7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Signal
+     - Rule
+     - Unit
+   * - ``pixel_last``
+     - ``beat_last`` or ``this_column == 2047``. It replaces ``beat_last``
+       at ``right_last``, at the frame width's capture and at the
+       sequencer's pad count, so the 2048th pixel ends its line as
+       ``tlast`` does. The column count keeps ``beat_last``, since it wraps
+       to 0 after column 2047 either way
+     - input unit, sequencer
+   * - ``line_continues``
+     - ``line_open`` and not a closing beat held in the beat register. The
+       sequencer takes it in place of ``line_open``, so a frame-closing beat
+       that waits for the previous frame's report lets the pad slots push
+       that frame's last words out
+     - input unit, sequencer
+   * - ``counts_left``
+     - set on the histogram's clock by a line end during a scan, cleared
+       when ``clear_request`` is seen
+     - histogram
+   * - ``clear_request``
+     - on the free clock, set by ``frame_report_done`` while
+       ``counts_left`` is 1 and held until ``clearing`` is 1. It starts
+       the reset-time clear again (both banks, 256 words) and keeps the
+       histogram clock gate on until then
+     - histogram
+   * - ``bump_read``, ``scan_read``
+     - not issued while ``clearing`` is 1, so no count or scan takes the
+       data of a clear's write cycle
+     - histogram
+
+The clear's address counter is back at 0 after every clear, and ``ready``
+stays 1, so a clear after reset is the only one that holds the input. The
+clear has the highest priority at the bank ports, and a count or scan that
+meets it loses its data, which only a frame that breaks the rules again
+can bring about (interface specification, A scan cut short). A legal
+stream never sets ``counts_left``, because it never ends a map line during
+a scan (Histogram), and never holds a closing beat with a line open,
+because its lines end with ``tlast``.
+
