@@ -7,6 +7,34 @@ which carries four copies of it, one for each stereo input pair. The port
 behaviour is in the interface specification and the design in the block
 specification.
 
+Release 1.1
+===========
+
+Release 1.1 is a functional ECO on the routed layout of release 1.0. It
+changes what the block does after a stream that breaks the interface rules,
+and nothing else that integration sees:
+
+* The outline, the pins, their layers and their order are those of 1.0.
+  ``handoff-1.1/dismon.lef`` and both plain SDC files equal their 1.0 copies
+  in ``handoff/`` line for line below their first line.
+* The Liberty views of ``handoff-1.1`` are new. No port arc moved by more
+  than 2.6 ps against 1.0 at SS or FF (``make check-ports`` on both
+  folders). The budgets from the ``clk`` pin are unchanged, since the
+  clock tree's mean arrival is unchanged.
+* After any stream that breaks the rules the next start of frame now opens a
+  frame whose outputs are those of a legal stream. In 1.0 a line that lost
+  its ``tlast`` could stop the input until a reset, and so could a frame
+  whose first line was cut short right after another frame. Software that
+  reset a channel on such a stop needs no change, since a reset still
+  recovers.
+* After a scan cut short the histogram banks are cleared once more after the
+  frame report. The input is not held for it, and legal streams never start
+  it, so throughput, latency and power are those of 1.0.
+
+The 1.1 views are built by ``make eco-handoff`` into ``build/eco/handoff/``
+and copied by ``make eco-handoff-views``. The figures of release 1.1 are in
+its release notes and in run record r07.
+
 Outline and pins
 ================
 

@@ -2,8 +2,8 @@
 """Design description of the patched copy, with its paths counted from the project's root.
 
 The sign-off command reads a design's files from the project's root and runs the bench there, so
-every path of the copy's design.json gets the copy's folder in front, and the bench is told where
-the copy's cases lie.
+the copy's sources get the copy's folder in front, and the bench is told where the copy's cases
+lie. The constraints are not patched, and the layout and the sign-off read them from the project.
 """
 
 import json
@@ -22,7 +22,6 @@ design["files"] = moved(design["files"])
 design["inc"] = moved(design["inc"])
 design["spec"] = f"{copy}/{design['spec']}"
 design["model"] = f"{copy}/{design['model']}"
-design["flow"]["sdc"] = moved(design["flow"]["sdc"])
 bench = design["bench"]
 bench["files"] = moved(bench["files"])
 bench["inc"] = moved(bench["inc"])

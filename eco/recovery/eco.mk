@@ -32,6 +32,12 @@ ECO_MAKE = $(MAKE) --no-print-directory FLOW=$(ECO_DIR) HANDOFF=$(ECO_HANDOFF) R
 
 eco-layout: $(ECO_DIR)/design.json $(FLOW)/final/dismon.odb
 	$(ECO_MAKE) $(ECO_DIR)/synth/dismon.v $(ECO_DIR)/final/dismon.gds $(ECO_DIR)/final/dismon.png
+	$(MAKE) --no-print-directory $(ECO_DIR)/final/eco_cells.png
+
+# the layout with the new cells framed
+$(ECO_DIR)/final/eco_cells.png: $(ECO_DIR)/final/dismon.gds eco/recovery/picture.py
+	$(STREAM) -rd platform=$(PLATFORM_DIR) -rd gds=$< -rd changes=$(ECO_DIR)/eco/changes.txt -rd out_file=$@ \
+	  -r eco/recovery/picture.py > $(ECO_DIR)/final/eco_cells.log 2>&1 || (tail -20 $(ECO_DIR)/final/eco_cells.log; exit 1)
 
 eco-equivalence: eco-layout
 	$(ECO_MAKE) equivalence-final
