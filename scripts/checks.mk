@@ -10,7 +10,7 @@ KIT_CELLS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v $(PLATFO
 CELL_MODELS := $(CHECKS)/cells/asap7_L.v $(CHECKS)/cells/asap7_SL.v
 NETLIST_SOURCES := $(CELL_MODELS) models/fakeram_256x128.sv models/fakeram7_256x32.sv
 
-.PHONY: own-checks check-xprop check-scan check-gating check-vt check-utilisation check-power
+.PHONY: own-checks check-xprop check-xprop-whole check-scan check-gating check-vt check-utilisation check-power
 
 # Every check runs even when one before it fails; the target fails if any did.
 own-checks:
@@ -41,6 +41,26 @@ check-xprop: $(CELL_MODELS)
 	  case "$$code $$verdict" in \
 	    "0 XPROP PASS"*) echo "PASS check-xprop $$level: $${verdict#XPROP PASS: }";; \
 	    *) echo "FAIL check-xprop $$level: $${verdict:-no verdict, exit $$code} ($(CHECKS)/xprop/$$level.log)"; status=1;; \
+	  esac; \
+	done; exit $$status
+
+# The same four-state run over a whole stimulus, every beat taken and every report out (+whole),
+# for a stream that the bench can't check word for word
+XPROP_WHOLE_STIM ?= tests/cases/recovery/stim.hex
+
+check-xprop-whole: $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/xprop_whole
+	@test -f $(CHECK_NETLIST) || (echo "FAIL check-xprop-whole: missing $(CHECK_NETLIST)"; exit 1)
+	@status=0; \
+	for level in rtl netlist; do \
+	  if [ $$level = rtl ]; then sources="$(CHECK_RTL)"; else sources="$(NETLIST_SOURCES) $(CHECK_NETLIST)"; fi; \
+	  tools/fourstate.sh xprop_tb $(CHECKS)/xprop_whole/$$level.log $$sources scripts/xprop_tb.sv \
+	    +stim=$(XPROP_WHOLE_STIM) +whole; \
+	  code=$$?; \
+	  verdict=$$(grep '^XPROP \(PASS\|FAIL\)' $(CHECKS)/xprop_whole/$$level.log); \
+	  case "$$code $$verdict" in \
+	    "0 XPROP PASS"*) echo "PASS check-xprop-whole $$level: $${verdict#XPROP PASS: }";; \
+	    *) echo "FAIL check-xprop-whole $$level: $${verdict:-no verdict, exit $$code} ($(CHECKS)/xprop_whole/$$level.log)"; status=1;; \
 	  esac; \
 	done; exit $$status
 
