@@ -198,7 +198,7 @@
      block.settle(None)
 --- a/model/README.rst
 +++ b/model/README.rst
-@@ -11,3 +11,13 @@
+@@ -11,3 +11,21 @@
  The seeds are fixed, so two runs give identical files, and the generator exits
  with 1 when a case no longer contains the pattern it was built for.
  Regenerate and commit the cases whenever the model or the generator changes.
@@ -212,3 +212,11 @@
 +by its timing. The cases
 +committed in ``tests/cases/`` are those of release 1.0, and the release 1.1
 +build writes its own in its patched copy.
++
++The release 1.1 generator also writes ``tests/cases/recovery/stim.hex``, a
++stimulus with no expected outputs. Its short frame cuts the last scan of the
++frame before, and the clear that follows meets the short frame's own scans.
++The interface specification leaves that frame's words open, so the stream is
++judged by the four-state run over the whole stimulus
++(``scripts/xprop_tb.sv`` with ``+whole``) rather than by the testbench. The
++generator checks the stream by its timing.

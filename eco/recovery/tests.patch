@@ -10,7 +10,7 @@
  
  class CaseError(Exception):
      pass
-@@ -62,15 +65,38 @@
+@@ -62,15 +65,40 @@
      return left, right.astype(np.uint8), shift
  
  
@@ -25,8 +25,10 @@
 +    outcome names what 1.0 does differently: "carry" (counts left by a scan cut short
 +    move a report of the legal frame), "width" (no frame width from a first line of more
 +    than 2048 pixels), "lost" (a map line of more than 2048 pixels loses its line end),
-+    "hold" (the input stops at a frame-closing beat that waits with a line open), or None
-+    where 1.0 already recovers.
++    "hold" (the input stops at a frame-closing beat that waits with a line open), "drain"
++    (the same stop, after a map line that ends at its 2048th pixel and starts no pad slots),
++    "clear" (a clear of 1.1 that meets a scan, which 1.0 never starts), or None where 1.0
++    already recovers.
 +    """
 +
 +    def __init__(self, label, outcome, start):
@@ -52,7 +54,7 @@
  
      def line(self, left, right, first=False):
          for x, (left_luma, right_luma) in enumerate(zip(left, right)):
-@@ -79,13 +105,21 @@
+@@ -79,13 +107,23 @@
  
      def frame(self, left, right, shift=None, lines=None):
          lines = len(left) if lines is None else lines
@@ -71,15 +73,23 @@
          """A frame whose rows may differ in width, and whose last row is sent without tlast
 -        after cut pixels when cut is set, for the next frame-closing beat to cut."""
 +        after cut pixels when cut is set, for the next frame-closing beat to cut. The next
-+        legal frame is checked against the same frame sent alone."""
-+        self.broken = Recovery(label or f"stream at beat {len(self.beats)}", outcome, len(self.beats))
++        legal frame is checked against the same frame sent alone. A stream sent while an earlier
++        one still waits for its legal frame belongs to that one."""
++        if self.broken is None:
++            self.broken = Recovery(label or f"stream at beat {len(self.beats)}", outcome, len(self.beats))
          rows = len(left) - 1 if cut else len(left)
          for y in range(rows):
              self.line(left[y], right[y], first=(y == 0))
-@@ -130,6 +164,22 @@
+@@ -130,6 +168,28 @@
      return disp, rpt, disp_post, rpt_post
  
  
++def write_stimulus(root, name, stimulus):
++    folder = root / name
++    folder.mkdir(parents=True, exist_ok=True)
++    write_hex(folder / "stim.hex", [model.stim_word(*b) for b in stimulus.beats], 5)
++
++
 +# Model runs
 +
 +def model_block(beats, paced, release="1.1"):
@@ -99,7 +109,7 @@
  # Output analysis
  
  def map_frames(disp):
-@@ -344,30 +394,36 @@
+@@ -344,30 +404,36 @@
  # far percentile down.
  TOP_PLANES = [(0, 60, 2), (60, 190, 63), (190, 256, -5)]
  
@@ -142,7 +152,7 @@
      stimulus.frame(*scene(rng, 9, 256, TOP_PLANES))
      stimulus.frame(*frames_scene(rng))
  
-@@ -377,6 +433,21 @@
+@@ -377,6 +443,21 @@
      stimulus.frame(left, right, shift)
      stimulus.frame(*frames_scene(rng))
  
@@ -164,7 +174,7 @@
  
  MERGE_SETTINGS = {
      9: dict(blur=(1,) * 5, fraction=0.35, sigma=1.0, flips=2),
-@@ -564,10 +635,11 @@
+@@ -564,24 +645,58 @@
      # leave known pixels in the line buffers wherever a line reaches past the lines above.
      left, right, _ = scene(rng, 12, 300, [(0, 80, 5), (80, 200, 60), (200, 300, -4)])
      widths = [256] * 7 + [64, 256, 300, 256, 256]
@@ -178,11 +188,13 @@
      stimulus.frame(*width_scene(rng, 256, 8))
  
      # a noisy left eye spreads the words over many bins, so that the percentile points can be
-@@ -575,13 +647,31 @@
+     # chosen where their low bits matter
      planes = [(0, 500, 7.25), (500, 1100, -12.5), (1100, 1600, 20), (1600, 2047, -3.75)]
      left, right, _ = scene(rng, 7, 2047, planes, noise=[(0, 2047, 4.0)])
-     stimulus.packet(point_config(left, right))
+-    stimulus.packet(point_config(left, right))
 -    stimulus.stream(left, right)
++    points = point_config(left, right)
++    stimulus.packet(points)
 +    stimulus.stream(left, right, label="frame of width 2047")
      stimulus.frame(*width_scene(rng, 256, 8))
  
@@ -209,10 +221,47 @@
 +    rows = [row for row in left[:6]] + [np.concatenate([left[6], left[7][:200]])]
 +    rows_right = [row for row in right[:6]] + [np.concatenate([right[6], right[7][:200]])]
 +    stimulus.stream(rows, rows_right, label="2248-pixel input line 6", outcome="lost")
++    stimulus.frame(*width_scene(rng, 256, 8))
++
++    # The last map line ends at its 2048th pixel, without tlast, and a packet closes the frame
++    # with no line open. The pad slots after that pixel must push its last words out, because
++    # the next frame's first line is cut after 66 pixels by a packet that waits for the report.
++    # The legal frame then runs under the set of that packet, not under the reset set before.
++    left, right, _ = scene(rng, 7, 2048, [(0, 300, 4), (300, 1200, -9), (1200, 2048, 14)])
++    widths = [256] * 6 + [2048]
++    stimulus.stream([row[:w] for row, w in zip(left, widths)], [row[:w] for row, w in zip(right, widths)], cut=2048,
++                    label="2048-pixel input line 6 before a packet", outcome="drain")
++    stimulus.packet(Config())
++    left, right, _ = width_scene(rng, 256, 1)
++    stimulus.stream(left, right, cut=66)
++    stimulus.packet(points)
      stimulus.frame(*width_scene(rng, 256, 8))
      stimulus.packet(Config())
      return stimulus
-@@ -708,23 +798,145 @@
+@@ -647,6 +762,22 @@
+     return stimulus
+ 
+ 
++def case_recovery(rng):
++    stimulus = Stimulus()
++    stimulus.frame(*scene(rng, 8, 256, TOP_PLANES))
++
++    # The first map line of ten lines of 8 pixels ends 56 beats after the frame before it
++    # and cuts that frame's last scan, so its frame report clears both banks while the
++    # scans of the short frame's later map lines run.
++    left, right, _ = scene(rng, 10, 8, [(0, 8, 1)])
++    stimulus.stream(left, right, label="frame of ten 8-pixel lines", outcome="clear")
++
++    # One map line only, so that a scan of it that stalls holds back the last two reports.
++    stimulus.frame(*width_scene(rng, 256, 7))
++    stimulus.packet(Config())
++    return stimulus
++
++
+ def point_config(left, right):
+     """Percentile points for a frame of seven rows whose two low bits each move a percentile:
+     p_near with both bits clear, p_far with both set."""
+@@ -708,23 +839,219 @@
          print(f"  empty: {flag} flags of the last frame's lines:", "".join(str(line[flag]) for line in last[:-1]))
  
  
@@ -265,6 +314,33 @@
 +            line += 1
 +            column = 0
 +    return wraps
++
++
++def frame_ends(beats):
++    """Pixel beats of each frame in a beat list, and how its last line stood when the frame
++    closed: "cut" inside the line, "wrapped" after a 2048th pixel without tlast, or "tlast"."""
++    frames = []
++    column = 0
++    ending = None
++    frame_open = False
++    for _, tuser, tlast in beats:
++        if frame_open and tuser & 3:
++            frames[-1][1] = "cut" if column else ending
++            frame_open = False
++        if tuser & 2:
++            continue
++        if tuser & 1:
++            frames.append([0, None])
++            frame_open = True
++            column = 0
++        if not frame_open:
++            continue
++        frames[-1][0] += 1
++        column += 1
++        if tlast or column == model.LINE_COLUMNS:
++            ending = "tlast" if tlast else "wrapped"
++            column = 0
++    return frames
 +
 +
 +def lost_line_end_tags(frames, broken, lost):
@@ -342,13 +418,24 @@
 +            line += (f", 1.0 stops there because {DRAIN_SLOTS - pixels} slots of the frame before "
 +                     f"are still to drain")
 +
++        elif recovery.outcome == "drain":
++            ends = frame_ends(stimulus.beats[recovery.start:recovery.legal])
++            wrapped = wrapped_map_lines(stimulus.beats[recovery.start:recovery.legal])
++            require(len(ends) == 2 and ends[0][1] == "wrapped" and wrapped > 0 and ends[1][1] == "cut"
++                    and ends[1][0] < DRAIN_SLOTS,
++                    f"{name}: the {recovery.label} is not a map line ended by its 2048th pixel, then a frame "
++                    f"cut before the last words of that line are out")
++            line += (f", 1.0 stops there because its 2048th pixel starts no pad slots and the frame after it "
++                     f"is cut {DRAIN_SLOTS - ends[1][0]} slots before those words are out")
++
 +        elif recovery.outcome == "lost":
 +            lost = wrapped_map_lines(stimulus.beats[recovery.start:recovery.legal])
 +            require(lost > 0, f"{name}: the {recovery.label} has no map line of more than 2048 pixels")
 +            position = report_position(block, legal)
 +            count = len(legal.reports)
 +            new_tags = report_tags(block.rpt)[position:position + count]
-+            old_tags = lost_line_end_tags(block.frames, recovery.start, lost)[position:position + count]
++            upto = block.frames[:block.frames.index(legal) + 1]
++            old_tags = lost_line_end_tags(upto, recovery.start, lost)[position:position + count]
 +            require(new_tags != old_tags, f"{name}: 1.0 would number the reports after the {recovery.label} alike")
 +
 +            # in 1.0 the next line's words join a map line of 2048 words, so its last word has no tlast
@@ -363,10 +450,71 @@
 +        print(line)
 +
 +
++# the clear's bank writes, one word of each bank a cycle
++CLEAR_WRITES = 256
++
++
++def check_clear(stimulus):
++    """The short frame's first map line must cut the last scan of the frame before, so that the
++    clear after that frame's report meets the scan of the next map line. The legal frame must
++    come after every scan and clear of the short frame, so that it finds empty banks as it does
++    when sent alone. Release 1.0 clears no bank after a cut scan, so there the stream meets
++    nothing. Times count G cycles a beat, with every beat taken in turn."""
++    recovery, = stimulus.recoveries
++    beats = stimulus.beats
++    line_ends = [b for b in range(recovery.start, recovery.legal) if beats[b][2]]
++    map_ends = line_ends[6:]
++    shortest, longest = (model.scan_timing(np.full(model.BIN_PAIRS, filled))[1] for filled in (False, True))
++    require(beats[recovery.start - 1][2] and len(map_ends) >= 2,
++            f"recovery: the {recovery.label} lacks two map lines after a frame that ends at tlast")
++    cut = GROUPS * (map_ends[0] - (recovery.start - 1))
++    require(cut < shortest, f"recovery: the {recovery.label} does not cut the last scan of the frame before it")
++    reads = GROUPS * (map_ends[1] - map_ends[0]) + model.RANK_CYCLES + 1
++    require(reads < CLEAR_WRITES, f"recovery: no scan of the {recovery.label} meets the clear")
++
++    closing = packet_beats(Config())
++    alone = model_block(closing + beats[recovery.legal:recovery.end] + closing, True).frames[0]
++    width = next(b for b in range(recovery.legal, recovery.end) if beats[b][2]) + 1 - recovery.legal
++    first_word = GROUPS * (6 * width + DRAIN_SLOTS + 1)
++    settled = GROUPS * DRAIN_SLOTS + 2 * model.CLEAR_CYCLES + longest
++    require(alone.results and first_word > settled,
++            f"recovery: the legal frame after the {recovery.label} meets its scans or a clear")
++    print(f"  recovery: the first short map line ends {cut} cycles after the frame before, whose scan takes "
++          f"{shortest} at least, the next one's reads are due {reads} cycles after it, within the clear's "
++          f"{CLEAR_WRITES} writes, and the legal frame's first map word comes {first_word} cycles after the "
++          f"short frame, past its scans and clears ({settled}), with {len(alone.words)} words and "
++          f"{len(alone.reports)} reports as alone")
++
++
  def check_reset(stimulus, disp, rpt, disp_post, rpt_post):
      require(len(map_frames(disp_post)) == 1, "reset: the post-reset stream must hold one map frame")
      before = map_frames(disp)[1]
-@@ -816,7 +1028,8 @@
+@@ -785,8 +1112,13 @@
+     "reset": case_reset,
+     "empty": case_empty,
+     "rptstall": case_rptstall,
++    "recovery": case_recovery,
+ }
+ 
++# Cases written as a stimulus alone, with no expected outputs, for the four-state run over the
++# whole stream. The interface leaves the words and reports of the recovery case's short frame open.
++STIMULUS_ONLY = {"recovery"}
++
+ CHECKS = {"bars": check_bars, "empty": check_empty, "frames": check_frames}
+ 
+ 
+@@ -810,13 +1142,19 @@
+             rng = np.random.default_rng(seed)
+             built = BUILDERS[name](rng)
+             stimulus, reset_index = built if isinstance(built, tuple) else (built, 0)
++            if name in STIMULUS_ONLY:
++                write_stimulus(args.out, name, stimulus)
++                check_clear(stimulus)
++                print(f"  beats {len(stimulus.beats)}, {folder_size(args.out / name) / 1024:.0f} KiB")
++                continue
+             disp, rpt, disp_post, rpt_post = write_case(args.out, name, stimulus, reset_index)
+             if name == "reset":
+                 check_reset(stimulus, disp, rpt, disp_post, rpt_post)
              elif name in CHECKS:
                  CHECKS[name](stimulus, disp, rpt)
              if name in ("frames", "widths"):
