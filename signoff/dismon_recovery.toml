@@ -89,6 +89,15 @@ name = "held_beat_stops_pads"
 build = "python3 eco/recovery/faults/remove_fix.py line_continues"
 fails = "bench:run/test=frames"
 
+# A scan that reads during a clear takes the data of write cycles, which only a four-state run
+# shows (review finding E3).
+[[fault]]
+name = "reads_during_clear"
+build = "python3 eco/recovery/faults/remove_fix.py scan_read"
+command = "make eco-xprop-whole"
+says = "FAIL check-xprop-whole rtl"
+needs = ["build/eco/final/dismon.v", "build/eco/source/tests/cases/recovery/stim.hex"]
+
 # Views of release 1.1, committed under handoff-1.1/ by make eco-handoff-views
 
 [[rebuilt]]

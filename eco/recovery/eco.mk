@@ -8,7 +8,7 @@ ECO_HANDOFF := $(ECO_DIR)/handoff
 ECO_CHECKS := $(abspath $(ECO_DIR)/checks)
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/design.json"))["files"]))')
 
-.PHONY: eco-source eco-bench eco-layout eco-equivalence eco-checks eco-handoff eco-handoff-views eco-signoff
+.PHONY: eco-source eco-bench eco-layout eco-equivalence eco-checks eco-xprop-whole eco-handoff eco-handoff-views eco-signoff
 
 # patched copy of the project, with its cases made again by the patched generator
 eco-source: $(ECO_DIR)/design.json
@@ -54,11 +54,17 @@ eco-handoff-views: eco-layout
 ECO_CHECK_VARS = CHECKS=$(ECO_CHECKS) CHECK_NETLIST=$(abspath $(ECO_DIR)/final/dismon.v) \
   CHECK_DEF=$(abspath $(ECO_DIR)/final/dismon.def) START_DEF=$(abspath $(FLOW)/scan/dismon.def)
 
+# The four-state run of the stream whose clear meets a scan (review finding E3) reads only files
+# that the layout left, so that a planted fault in the copy's RTL is judged without a new layout.
 eco-checks: eco-layout
 	status=0; \
 	$(MAKE) --no-print-directory -C $(ECO_SOURCE) $(ECO_CHECK_VARS) own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-xprop-whole || status=1; \
 	CHECK_DEF=$(ECO_DIR)/final/dismon.def $(CHECKER) scripts/check_floorplan.tcl || status=1; \
 	exit $$status
+
+eco-xprop-whole:
+	$(MAKE) --no-print-directory -C $(ECO_SOURCE) $(ECO_CHECK_VARS) check-xprop-whole
 
 # Whole sign-off of the ECO: the layout from the 1.0 database, its proof, its views, then every check
 eco-signoff: eco-layout eco-equivalence eco-handoff
