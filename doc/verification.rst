@@ -770,3 +770,461 @@ the interface specification, not on the throughput goal of the sign-off
 limits. With four credits the first map words of input line 6 use them up,
 and beat 11592 is taken 10 cycles after the one before. Finding R9 has no
 logic to break.
+
+
+Release 1.1
+===========
+
+Release 1.1 makes ``dismon`` recover at the next start of frame after every
+stream that breaks the interface rules. Two streams did not recover in
+release 1.0. A map line of more than 2048 pixels lost its line end, so that
+every later report was numbered one line late. A scan cut short left counts
+in its bank, and the next frame could take them. In 1.1 a line ends after
+its 2048th pixel as if that pixel carried ``tlast``, and both histogram banks
+are cleared after the first frame report that follows a scan cut short. A
+third stream stopped the 1.0 block without being listed, and 1.1 fixes it
+as well. In that stream a frame-closing beat waits for the frame report
+before it while a line is open (see "Streams that break the rules" below).
+
+The 1.0 testbench, model and cases stay as they are, and they still pass on
+the 1.0 RTL. The release 1.1 build patches a copy of the project with the
+RTL, model and test changes, writes the cases again with
+``python3 model/gen_cases.py`` in that copy, and runs the sign-off command on
+it. Legal streams give the same words and reports in both releases, so only
+the frames and widths cases change.
+
+Bench
+-----
+
+The bench changes in three places and keeps its twelve runs.
+
+* It reads the cases from the folder given by the define ``CASE_ROOT``,
+  ``tests/cases`` by default. The release 1.1 sign-off runs the patched
+  bench from the project's root, while its cases lie in the patched copy.
+* A map line of more than 2048 pixels is no longer refused. The bench ends
+  it after its 2048th pixel and expects the rest as a map line of its own. It
+  still refuses a map line of fewer than three pixels.
+* The beat after a 2048th pixel without ``tlast`` starts a line, so the rule
+  that holds pixel beats to one slot treats it as a line's first beat, which
+  may wait for a report entry.
+
+All twelve runs took 4.4 s of simulation together in the sign-off command's
+bench check, against 3.9 s for the 1.0 bench and cases on the same machine
+and the limit of 40 s.
+
+Model
+-----
+
+``model/dismon_model.py`` gives release 1.1. ``Dismon`` and ``run`` take
+``release="1.0"`` for the block before the change. The generator uses that to
+show that a case tells the two releases apart. The 1.1 rules are these:
+
+* A line ends after its 2048th pixel exactly as at ``tlast``. A first line of
+  more than 2048 pixels therefore sets the frame width to 2048, which the
+  monitor holds modulo 2048 as 0, so every column lies in the edge zones.
+* After a scan cut short, both banks are emptied when the next frame report
+  has been written. The model places that report at the later of the
+  frame's close and the end of its last scan. It refuses a stream in which a
+  map line starts less than 300 cycles after that point, because the clear
+  takes 259 cycles and the words or scan of such a line would meet it.
+* The first line of a frame that follows a map line must have 72 pixels only
+  when it ends at ``tlast``, because only then does it set a frame width that
+  the map line's last words could take. A first line cut by a frame close
+  needs 64 pixels, as any line beside a map line does. Throwaway runs of the
+  1.1 RTL gave the model's words with such a line cut after 64, 65, 67 and 68
+  pixels.
+
+Cases of the original streams
+-----------------------------
+
+The new streams sit in the frames and widths cases. Each is followed by a
+legal frame whose words and reports are checked like any other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 30 26
+
+   * - Case
+     - Stream
+     - What the model gives
+     - Release 1.0
+   * - frames
+     - start of frame after 64 pixels of input line 8, whose line 7 holds a
+       plane at +61 pixels (the 1.0 stream)
+     - the report of map line 1 repeats the last finished scan, and the next
+       frame's reports are those of the frame sent alone
+     - counts of map line 1 move the ``far`` percentile of the next frame's
+       map line 0 (report 49, 245 instead of 252)
+   * - frames
+     - start of frame after 64 pixels of input line 0, right after a frame
+       with map lines
+     - a frame report of 0 lines, then the next frame as sent alone
+     - the input stops, because the closing beat waits for the report of the
+       frame before, whose last words wait for pad slots that the open line
+       holds back
+   * - frames
+     - a frame whose input line 8 has 64 pixels and its ``tlast``, closed by a
+       packet with a new set (``p_near = 300``)
+     - the report of map line 1 repeats the last finished scan, and the next
+       frame's reports are those of the frame sent alone
+     - counts of map line 1 move the ``near`` percentile of the next frame's
+       map line 0 (report 68, 243 instead of 252)
+   * - widths
+     - a first input line of 2048 + 256 pixels, then seven lines of 256, with
+       a negative plane in columns 64 to 191
+     - lines of 2048 and 256 pixels, a frame width of 0 and edge-zone counts
+       of 125 to 129 a line
+     - the frame keeps the width 256 of the frame before, and the edge-zone
+       count of map line 0 is 1
+   * - widths
+     - six lines of 2048 pixels, then input line 6 of 2048 + 200 pixels with
+       ``tlast`` only on its last pixel
+     - map lines of 2048 and 200 words with a report each, then the next
+       frame as sent alone
+     - map line 0 ends without ``tlast``, the words of the next line join it,
+       and every later report is numbered one line late
+
+The other streams that break the rules are those of release 1.0 and give
+the same outputs in both releases. With the new streams the frames case has
+45,114 beats, 11,406 words and 72 reports, and the widths case 81,787 beats,
+14,841 words and 50 reports.
+
+For every stream of the frames and widths cases the generator checks that the
+legal frame after it gives the words and reports of the same frame sent
+alone, with its configuration, frame numbers aside. For the new streams it
+also checks that release 1.0 would fail the case. It runs the 1.0 model for
+the streams that 1.0 can place. For the 2248-pixel line it counts the
+reports that the 1.0 monitor would number one line late. For the line cut
+after 64 pixels it checks that the cut comes less than 68 slots after the
+map line before, which is how long that line's last words need to leave the
+delay line. It prints the evidence:
+
+.. code-block:: text
+
+   frames: line reports cut short: [46, 65], differing from the line's own percentiles: [46, 65]
+   frames: after the start of frame after 64 pixels of input line 8: 768 words and 4 reports as alone, 1.0 moves reports [49], report 49 near/far (-20, 245) against (-20, 252)
+   frames: after the start of frame after 64 pixels of input line 0: 512 words and 3 reports as alone, 1.0 stops there because 4 slots of the frame before are still to drain
+   frames: after the 64-pixel input line 8 before a packet: 768 words and 4 reports as alone, 1.0 moves reports [68], report 68 near/far (243, 252) against (252, 252)
+   widths: after the first input line of 2304 pixels: 512 words and 3 reports as alone, 1.0 changes the broken frame's reports [37, 38, 39, 40], report 37 edge-zone count 1 against 125
+   widths: after the 2248-pixel input line 6: 512 words and 3 reports as alone, tlast on words [14128] that 1.0 drops, and (line, frame, tlast) of the reports [(0, 15, 0), (1, 15, 0), (2, 15, 1)] where 1.0 gives [(0, 15, 0)]
+
+The widths case keeps its counts left over inside one frame (report 10),
+which both releases give, because the banks are cleared only after the
+frame report.
+
+Cases of the review findings
+----------------------------
+
+The review of the release 1.1 change found three serious faults (design
+review results, findings E1 to E3). Each has a directed stream that passes
+on the 1.1 RTL and fails when its fix is taken out. E1 and E2 sit at the end
+of the frames and widths cases and are checked word for word by the bench.
+E3 leaves the words of its middle frame open, so it has a stimulus only and
+is judged by a four-state run over the whole stream.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 40 40
+
+   * - Finding
+     - Case
+     - Stream
+     - What the model gives
+   * - E1
+     - frames
+     - a legal frame of 8 lines, then a frame whose first line is cut by a
+       start of frame after 64 pixels, then a legal frame
+     - a frame report of 0 lines, and the legal frame as when sent alone
+       (512 words, 3 reports)
+   * - E2
+     - widths
+     - six lines of 256 pixels and a seventh of exactly 2048 pixels
+       without ``tlast``, closed by a packet (reset set), then a frame whose
+       first line is cut after 66 pixels by a packet (the points of the
+       2047-pixel frame), then a legal frame of 8 lines of 256 under that
+       packet
+     - a map line of 2048 words with ``tlast`` on its last word and its
+       report, a frame report of 0 lines for the cut frame, and the legal
+       frame as when sent alone
+   * - E3
+     - recovery
+     - a legal frame of 8 lines of 256 pixels, a frame of 10 lines of 8
+       pixels, a legal frame of 7 lines of 256, then a packet
+     - no expected outputs. The first short map line cuts the last scan of
+       the frame before, and the clear after that frame's report meets the
+       scans of the short frame
+
+In E1 and E2 the closing beat of the cut frame waits for the report of the
+frame before it, and that report waits for words that only pad slots can
+push out of the delay line. In E2 those pad slots are due because the
+2048th pixel ends the map line. The packet that closes that frame cuts no
+line, and the 66 pixels of the next frame push out only 66 of the last 68
+words. The legal frame runs under the set of the cutting packet, so a
+closing beat that was lost while it waited would show in its reports, whose
+``near`` percentile differs under the reset set.
+
+The generator checks each stream before it writes the case. The legal
+frame after E1 and E2 must equal the same frame sent alone, and each stream
+must stop the input in release 1.0, which the model does not follow and so
+checks by its beats. For E3 it checks the timing with every beat taken in
+turn. The first short map line must end within the shortest scan (272
+cycles) of the frame before, the scan of the next short map line must be due
+inside the clear's 256 writes, and the legal frame's first map word must
+come after the short frame's scans and both clears. Release 1.0 starts no
+clear, so E3 has no counterpart there.
+
+.. code-block:: text
+
+   frames: after the start of frame after 64 pixels of input line 0: 512 words and 3 reports as alone, 1.0 stops there because 4 slots of the frame before are still to drain
+   widths: after the 2048-pixel input line 6 before a packet: 512 words and 3 reports as alone, 1.0 stops there because its 2048th pixel starts no pad slots and the frame after it is cut 2 slots before those words are out
+   recovery: the first short map line ends 224 cycles after the frame before, whose scan takes 272 at least, the next one's reads are due 43 cycles after it, within the clear's 256 writes, and the legal frame's first map word comes 6420 cycles after the short frame, past its scans and clears (1398), with 256 words and 2 reports as alone
+
+Four-state run over a whole stream
+----------------------------------
+
+With ``+whole`` the four-state check feeds every beat of the stimulus with
+both outputs ready and then runs 2000 cycles more. It counts from the
+stimulus the map words, line reports and frame reports that the interface
+specification gives, and passes when no control output is unknown from
+cycle 5 on, every beat has been taken and exactly those outputs have come
+out. It runs from the root of the patched copy:
+
+.. code-block:: text
+
+   tools/fourstate.sh xprop_tb LOG models/ICGx2_ASAP7_75t_L.sv models/fakeram_256x128.sv
+     models/fakeram7_256x32.sv RTL_FILES scripts/xprop_tb.sv
+     +stim=tests/cases/recovery/stim.hex +whole
+
+On the 1.1 RTL it gives:
+
+.. code-block:: text
+
+   18797 cycles, 3924 beats taken, 800 map words, 7 line reports, 3 frame reports
+   XPROP PASS: no unknown control output from cycle 5 to 18797, and all 3924 beats, 800 map words and 10 reports through
+
+The frames and widths cases pass the same run, with the counts that the
+bench expects (11,406 words and 72 reports, 17,401 words and 56 reports).
+
+Results on the 1.0 and 1.1 RTL
+------------------------------
+
+On the 1.0 RTL the patched bench passes ten runs and fails frames and
+widths, each at the first new stream:
+
+.. code-block:: text
+
+   test=frames: report 49: expected 01101a3d5f9ec3000, got 01101a3d5ebec1000 (tlast tdata)
+   at cycle 136232: 33989 of 45114 input beats accepted, 8088 disparity words and 49 reports taken
+   test=widths: report 37: expected 00c0fa3d821d71000, got 00c0023d821d71000 (tlast tdata)
+   at cycle 251405: 62783 of 81787 input beats accepted, 11128 disparity words and 37 reports taken
+
+To see that each of the later streams fails on its own, we ran copies of the
+two cases with the streams before it taken out. The line cut after 64 pixels
+of input line 0 stopped the input ("watchdog: no transfer for 10000
+cycles"). The 64-pixel line before a packet failed at its next frame's
+report. The 2248-pixel line failed at the word of column 2047 ("expected
+2fc00, got 0fc00").
+
+On the 1.1 RTL all twelve runs pass with a latency of 13 cycles on every
+measured word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulation
+     - Measured words
+   * - ``test=workload``
+     - 0.36 s
+     - 3704
+   * - ``test=scenes``
+     - 0.18 s
+     - 1504
+   * - ``test=backpressure +seed=1``, ``+seed=3``
+     - 0.16 s, 0.19 s
+     - not measured
+   * - ``test=gaps +seed=2``
+     - 0.17 s
+     - 1504
+   * - ``test=bars``
+     - 0.12 s
+     - 1260
+   * - ``test=frames``
+     - 1.02 s
+     - 8218
+   * - ``test=merge``
+     - 0.36 s
+     - 4512
+   * - ``test=widths``
+     - 1.48 s
+     - 12533
+   * - ``test=empty``
+     - 0.14 s
+     - 1260
+   * - ``test=reset``
+     - 0.09 s
+     - 807
+   * - ``test=rptstall``
+     - 0.21 s
+     - not measured
+
+Results without each fix
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Finding
+     - RTL
+     - Result
+   * - E1
+     - 1.1 with ``line_continues = line_open``
+     - ``+test=frames``: "watchdog: no transfer for 10000 cycles" with 38,643
+       of 45,114 beats taken. The last one is the start of frame that closes
+       the cut frame.
+   * - E2
+     - 1.1 with the sequencer's ``beat_last`` on the registered ``tlast``
+       alone, while ``right_last`` and the frame width keep ``pixel_last``
+     - ``+test=widths``: "watchdog: no transfer for 10000 cycles" with
+       85,438 of 87,493 beats taken and 16,887 words, two short of the long
+       map line's last word
+   * - E2
+     - 1.1 with ``pixel_last = beat_last``
+     - ``+test=widths`` fails first at report 37, on the first line of 2304
+       pixels. With the streams of longer lines taken out of the case it
+       stopped at E2 with 62,710 of 64,765 beats taken.
+   * - E3
+     - 1.1 with ``scan_read`` issued during a clear
+     - "XPROP FAIL: the whole stimulus did not come through within 81392
+       cycles (3924 of 3924 beats taken, 800 of 800 map words, 6 of 7 line
+       reports, 2 of 3 frame reports, 0 cycles with unknowns)"
+
+The release 1.0 RTL fails ``+test=frames`` at report 49, on the counts of a
+scan cut short, before it reaches E1, and ``+test=widths`` at report 37.
+
+In the E3 run without the fix no control output goes unknown. The scan of
+the second short map line reads while the clear writes, takes unknown data
+and stops advancing, and when the clear ends its unknown bank enable spoils
+the whole bank. The last short map line scans that bank and stalls too, so
+the short frame's report waits until the legal frame's map line cuts that
+scan. The clear after that report then meets the legal frame's only scan,
+which never ends, and its line report and frame report never come. In a
+two-state run the read during the clear returns some value and the scan goes
+on, so the bench does not see the fault.
+
+Coverage
+--------
+
+All twelve runs reach 100% of the 1.1 RTL's lines (959 of 959) and 99.8% of
+its branches (405 of 406). The branch left is the input unit's saturation of
+its line count, as in release 1.0.
+
+Mutants
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules, caught
+     - Control logic, caught
+     - Survivors
+   * - default
+     - 27 of 30
+     - 19 of 20
+     - 4, 12, 27, 100
+   * - ``--seed 2``
+     - 27 of 30
+     - 18 of 20
+     - 5, 22, 27, 100, 110
+   * - ``--seed 3``
+     - 28 of 30
+     - 18 of 20
+     - 11, 14, 93, 100
+
+The survivors of release 1.0 came back, some under numbers one higher
+(99 and 109 of the ``--seed 2`` draw are now 100 and 110), and the reasons
+given for them in the section "Mutants" above still hold. Three mutants of
+the new logic were drawn. Mutant 93 of the ``--seed 2`` draw holds the 2048th-pixel
+test of ``pixel_last`` at 0, and ``test=widths`` fails on it. The other two
+survive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 35 55
+
+   * - Survivor
+     - Mutant
+     - Why no test of a specified stream shows it
+   * - 100 (default)
+     - ``!clearing`` stuck at 1 in ``scan_read``, so a scan issues reads
+       while the banks are cleared
+     - A scan can meet a clear only when a map line ends during it. After
+       reset the input waits until the clear has ended. After a frame report,
+       the line must start within the clear, and the specification leaves its
+       percentiles open. A throwaway stream with such a line gave the same
+       valid count, empty flag and edge-zone count with and without the
+       mutant. It changed only the line's ``near`` and ``far``, the flags
+       tested on them and the frame report figures taken from them, and the
+       report left 102 cycles earlier. With line 5 of that frame at 64
+       pixels the scan started after the clear, and the mutant changed
+       nothing. It takes out the fix of review finding E3, and the
+       four-state run over the recovery stimulus fails on it (planted
+       fault ``reads_during_clear``).
+   * - 100 (``--seed 3``)
+     - the reset value of ``clear_request`` inverted
+     - During reset ``clearing``, ``counts_left`` and the gate enable are
+       forced by their own resets. At the first edge after reset the request
+       sets ``clearing``, which the reset clear already holds, and falls
+       because ``clearing`` is high. The mutant changes no output under any
+       input, but the proof did not finish.
+
+What is not tested in release 1.1
+---------------------------------
+
+* Map lines whose words or scan meet the clear after a scan cut short. The
+  model refuses them, and the specification leaves their percentiles open.
+* A line of more than 2048 pixels that leaves one or two pixels after its
+  2048th, or that runs past 4096 pixels.
+* The words that release 1.0 gives for a map line of more than 2048 pixels.
+  The 1.0 specification leaves them open, so only its line end and report
+  numbering are checked against 1.0.
+* A first line cut after fewer than 64 pixels right after a map line. The
+  1.1 RTL no longer stops there, but the words of the map line before are
+  open.
+* The sequencer's part of the fix of E2 alone has no planted fault in the
+  sign-off configuration, because the 1.1 RTL has no signal of the
+  registered ``tlast`` at the top level. A copy of the RTL made for the
+  test showed that ``+test=widths`` stops on it (above), and the planted
+  fault ``tlast_only_ends_line`` takes out the whole of change A.
+* Gaps in the input around a line of more than 2048 pixels, and the pad
+  slots that its 2048th pixel starts when the input pauses there.
+* Every item of the release 1.0 list that this release does not change.
+
+Planted faults of release 1.1
+-----------------------------
+
+The sign-off configuration of release 1.1 plants four faults in a copy of
+the project after the patched copy is built. Each takes one fix out of the
+copy's RTL (``eco/recovery/faults/remove_fix.py``), because ``patch`` does
+not follow the build folder's link.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Fix taken out
+     - Caught by
+   * - ``tlast_only_ends_line``
+     - a line ends only at ``tlast``
+     - ``+test=widths``
+   * - ``no_clear_after_cut``
+     - no clear after a scan cut short
+     - ``+test=frames``
+   * - ``held_beat_stops_pads``
+     - ``line_continues`` is ``line_open``
+     - ``+test=frames`` (watchdog)
+   * - ``reads_during_clear``
+     - bank reads issued during a clear
+     - ``make eco-xprop-whole``, RTL level
