@@ -1,6 +1,164 @@
-=====================
-Release notes for 1.0
-=====================
+=============
+Release notes
+=============
+
+Release 1.1
+===========
+
+Release 1.1 of ``dismon`` is release 1.0 with a functional ECO, so that the
+block recovers at the next start of frame after every stream that breaks
+the interface rules. The RTL change is a patch on the frozen 1.0 RTL
+(``eco/recovery/rtl.patch``), and the layout is the final 1.0 layout with
+21 cells added in filler space and 58 nets routed again by a scripted ECO
+stage (``eco/recovery/functional_eco.tcl``). The outline, the pins, the
+placement of every 1.0 cell and the clock tree's cells stay as signed off
+in 1.0. It is run r07. ``make signoff`` rebuilds the 1.0 layout, signs it
+off, then builds and signs off the ECO.
+
+What changed
+------------
+
+* A line ends after its 2048th pixel exactly as at ``tlast``, so a line
+  that lost its ``tlast`` gives map lines and line reports of its own. In
+  1.0 the reports were numbered a line late from there and the input could
+  stop until a reset.
+* Both histogram banks are cleared after the first frame report that
+  follows a scan cut short, so their counts no longer reach the next
+  frame's map line 0.
+* A frame-closing beat that waits for the previous frame's report no longer
+  holds back the pad slots. In 1.0 a frame whose first line was cut after
+  67 pixels or fewer right after another frame stopped the input for good,
+  although the 1.0 specification claimed recovery. The review of the change
+  found it (design review results, finding E1).
+* No bank read is issued while a clear runs.
+
+Legal streams give the same outputs as in 1.0, cycle for cycle, and the same
+bank accesses. The interface specification gives the 1.1 behaviour of each
+stream that breaks the rules beside that of 1.0.
+
+Contents added
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+   * - RTL, model and test changes as patches, the ECO stage, its make
+       targets, the planted faults and the picture script
+     - ``eco/recovery/``
+   * - Sign-off configuration of the ECO, with the locked limits, the
+       frozen 1.0 layout and the ECO's planned figures as goals
+     - ``signoff/dismon_recovery.toml``
+   * - Hand-off views of 1.1: LEF, Liberty at SS and FF, SDC of both modes,
+       budgets from the ``clk`` pin
+     - ``handoff-1.1/``
+   * - Four-state check of a whole stimulus
+     - ``scripts/xprop_tb.sv`` (``+whole``), ``scripts/checks.mk``
+
+The final netlist, the GDS and the SPEF of 1.1 are built by
+``make eco-handoff`` into ``build/eco/handoff/`` and are not committed.
+
+Figures
+-------
+
+From run r07 (sign-off of the ECO configuration, commit in the run record),
+on the extracted ECO layout with 5% OCV, beside run r06 of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Required
+     - r06 (1.0)
+     - r07 (1.1)
+   * - Setup slack at SS, ``func``
+     - 0 ps or more at 941 ps
+     - +59.9 ps
+     - +57.1 ps
+   * - Hold slack, worst of SS, TT and FF
+     - 0 ps or more
+     - +8.4 ps (FF)
+     - +8.4 ps (FF)
+   * - Setup slack in ``shift`` at 10 ns
+     - 0 ps or more
+     - +4,766 ps
+     - +4,766 ps
+   * - Throughput of the workload run
+     - 265.6 Mpixel/s
+     - 265.625 Mpixel/s
+     - 265.625 Mpixel/s
+   * - Latency with the output ready, RTL and both netlists
+     - exactly 13 cycles
+     - 13
+     - 13 on every measured word
+   * - Cells added, removed, resized, moved by the ECO
+     - 21, 0, 0, 0 at most (the plan)
+     -
+     - 21, 0, 0, 0
+   * - Nets routed again
+     - 60 at most
+     -
+     - 58
+   * - Standard cells
+     - about 48,000 (estimate)
+     - 39,570, 3.5% SLVT
+     - 39,591, 3.5% SLVT
+   * - Flops behind clock gates
+     - 90% or more
+     - 98.8%
+     - 98.8%
+   * - Idle standard-cell power at SS
+     - 15% of full load or less
+     - 6.5%
+     - 6.5% (1.611 of 24.825 mW)
+   * - Static IR drop, ``VDD``
+     - 3% or less
+     - 1.39% (estimate)
+     - 1.39% (estimate)
+   * - Port register skew at SS
+     - 47 ps or less
+     - 14.2 ps
+     - 14.2 ps
+   * - Line and branch coverage
+     - 90%
+     - 100% and 99.7%
+     - 100% and 99.8%
+   * - Mutants caught, all modules and control logic
+     - 85% and 70%
+     - 90% and 100%
+     - 90% (27 of 30) and 95% (19 of 20)
+
+The worst setup path of 1.1 is new: from the input unit's line index through
+the held-beat term of ``line_continues`` to the sequencer's clock gate
+enable (+57.1 ps). The group stage's worst path of 1.0 is unchanged.
+
+What was not judged
+-------------------
+
+Everything listed for release 1.0 below holds for 1.1, and in addition:
+
+* The stream of review finding E3 (a clear that meets a scan) leaves the
+  values of its middle frame open, so the bench does not check it. A
+  four-state run over the whole stream checks that no control output is
+  unknown and that every report comes out.
+* Mutant 100 of the default draw (the read hold of a clear taken out)
+  survives the bench, which is a two-state simulation. The four-state run
+  above catches it as the planted fault ``reads_during_clear``.
+* A line of more than 2048 pixels whose remainder has one or two pixels,
+  and gaps in the input around the 2048th pixel, are not tested.
+
+Known limitations
+-----------------
+
+* Three mutants of 1.0 survive as before (4, 12 and 27), with the reasons in
+  the verification plan.
+* The sign-off's RTL comparison still rests on random simulation for the
+  lanes' popcount quarters. The flow's own proof of the ECO's final netlist
+  against the patched RTL passed (``make eco-equivalence``).
+
+Release 1.0
+===========
 
 Release 1.0 of ``dismon`` is the stereo depth-budget and violation monitor
 as one flat ASAP7 hard macro, signed off at 1.0625 GHz (941 ps) in its
@@ -11,7 +169,7 @@ with nothing pending, and the project's own checks passed (see the run
 record of r06 for the runs and their times).
 
 Contents
-========
+--------
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +209,7 @@ repository. ``make handoff`` builds them from a checkout into
 which the sign-off's rebuilt check holds equal to the build.
 
 Figures
-=======
+-------
 
 Every figure below is from run r06, commit 1f04e04, built and signed off
 from a clean checkout. Timing is on the extracted layout with 5% OCV.
@@ -112,7 +270,7 @@ The integration notes give the power at each corner, the four-copy figure,
 the clock insertion, the scan chains and the port timing of the views.
 
 What was not judged
-===================
+-------------------
 
 Each item below was either left out by the sign-off or rests on a model
 whose figures are estimates.
@@ -143,7 +301,7 @@ whose figures are estimates.
   tested by the testbench and has no layout.
 
 Known limitations
-=================
+-----------------
 
 * Two streams that break the interface rules are not fully recovered by
   the next start of frame. After a map line of more than 2048 pixels the

@@ -8,7 +8,8 @@ constraints. Until the clock tree is built, clocks are ideal and parasitics
 are estimated from placement, so those figures are estimates. A routed run
 gives the sign-off command's figures from the extracted layout, with hold at
 the worse of SS and FF. ``runs/signoff.csv`` holds the figures that the
-last recorded sign-off run wrote (r06).
+last recorded sign-off run of each configuration wrote (r06 for
+``dismon``, r07 for ``dismon_recovery``).
 
 .. list-table::
    :header-rows: 1
@@ -109,3 +110,15 @@ last recorded sign-off run wrote (r06).
      - 7,617
      - 39,570
      - `r06 <r06-release.rst>`_
+   * - r07
+     - see the record
+     - 32
+     - functional ECO of release 1.1 on the final layout of r06 (21 cells, 58 nets routed again), whole sign-off of the ECO configuration (SIGNOFF PASS, recorded), release 1.1
+     - +57.1
+     - 0
+     - +8.4
+     - as r05 (only changed nets routed)
+     - 0
+     - 7,620
+     - 39,591
+     - `r07 <r07-eco-release-1-1.rst>`_

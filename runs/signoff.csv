@@ -18,3 +18,22 @@ dismon,setup_slack_ns,0.059894
 dismon,synth_cells,36150
 dismon,timed_endpoints,53288
 dismon,wire_length_um,394185
+dismon_recovery,bench_busy_end_ns,58070.5
+dismon_recovery,bench_busy_start_ns,259.246
+dismon_recovery,bench_idle_end_ns,61490.1
+dismon_recovery,bench_idle_start_ns,59608.1
+dismon_recovery,bench_latency_max_cycles,13
+dismon_recovery,bench_latency_min_cycles,13
+dismon_recovery,bench_mpixel_per_s,265.625
+dismon_recovery,cell_area_um2,7619.93
+dismon_recovery,core_area_um2,30019.1
+dismon_recovery,die_area_um2,30792.8
+dismon_recovery,excepted_endpoints,0
+dismon_recovery,exceptions,2
+dismon_recovery,hold_slack_ns,0.008434
+dismon_recovery,period_ns,0.941
+dismon_recovery,power_mw,70.4754
+dismon_recovery,setup_slack_ns,0.05707
+dismon_recovery,synth_cells,36187
+dismon_recovery,timed_endpoints,53296
+dismon_recovery,wire_length_um,394552
