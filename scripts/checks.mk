@@ -27,42 +27,33 @@ $(CELL_MODELS): $(KIT_CELLS)
 	mkdir -p $(@D)
 	vt=$(patsubst asap7_%.v,%,$(@F)); for file in $(KIT_CELLS); do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file; done > $@
 
-# four-state run from reset through the first line and frame report, on the RTL and a netlist
-check-xprop: $(CELL_MODELS)
-	@mkdir -p $(CHECKS)/xprop
-	@test -f $(CHECK_NETLIST) || (echo "FAIL check-xprop: missing $(CHECK_NETLIST)"; exit 1)
+# Four-state runs on the RTL and a netlist: $(1) check name, $(2) log folder, $(3) plusargs
+define xprop_levels
+	@mkdir -p $(2)
+	@test -f $(CHECK_NETLIST) || (echo "FAIL $(1): missing $(CHECK_NETLIST)"; exit 1)
 	@status=0; \
 	for level in rtl netlist; do \
 	  if [ $$level = rtl ]; then sources="$(CHECK_RTL)"; else sources="$(NETLIST_SOURCES) $(CHECK_NETLIST)"; fi; \
-	  tools/fourstate.sh xprop_tb $(CHECKS)/xprop/$$level.log $$sources scripts/xprop_tb.sv \
-	    +stim=tests/cases/$(XPROP_CASE)/stim.hex; \
+	  tools/fourstate.sh xprop_tb $(2)/$$level.log $$sources scripts/xprop_tb.sv $(3); \
 	  code=$$?; \
-	  verdict=$$(grep '^XPROP \(PASS\|FAIL\)' $(CHECKS)/xprop/$$level.log); \
+	  verdict=$$(grep '^XPROP \(PASS\|FAIL\)' $(2)/$$level.log); \
 	  case "$$code $$verdict" in \
-	    "0 XPROP PASS"*) echo "PASS check-xprop $$level: $${verdict#XPROP PASS: }";; \
-	    *) echo "FAIL check-xprop $$level: $${verdict:-no verdict, exit $$code} ($(CHECKS)/xprop/$$level.log)"; status=1;; \
+	    "0 XPROP PASS"*) echo "PASS $(1) $$level: $${verdict#XPROP PASS: }";; \
+	    *) echo "FAIL $(1) $$level: $${verdict:-no verdict, exit $$code} ($(2)/$$level.log)"; status=1;; \
 	  esac; \
 	done; exit $$status
+endef
 
-# The same four-state run over a whole stimulus, every beat taken and every report out (+whole),
-# for a stream that the bench can't check word for word
+# from reset through the first line and frame report
+check-xprop: $(CELL_MODELS)
+	$(call xprop_levels,check-xprop,$(CHECKS)/xprop,+stim=tests/cases/$(XPROP_CASE)/stim.hex)
+
+# over a whole stimulus, every beat taken and every report out (+whole), for a stream that the
+# bench can't check word for word
 XPROP_WHOLE_STIM ?= tests/cases/recovery/stim.hex
 
 check-xprop-whole: $(CELL_MODELS)
-	@mkdir -p $(CHECKS)/xprop_whole
-	@test -f $(CHECK_NETLIST) || (echo "FAIL check-xprop-whole: missing $(CHECK_NETLIST)"; exit 1)
-	@status=0; \
-	for level in rtl netlist; do \
-	  if [ $$level = rtl ]; then sources="$(CHECK_RTL)"; else sources="$(NETLIST_SOURCES) $(CHECK_NETLIST)"; fi; \
-	  tools/fourstate.sh xprop_tb $(CHECKS)/xprop_whole/$$level.log $$sources scripts/xprop_tb.sv \
-	    +stim=$(XPROP_WHOLE_STIM) +whole; \
-	  code=$$?; \
-	  verdict=$$(grep '^XPROP \(PASS\|FAIL\)' $(CHECKS)/xprop_whole/$$level.log); \
-	  case "$$code $$verdict" in \
-	    "0 XPROP PASS"*) echo "PASS check-xprop-whole $$level: $${verdict#XPROP PASS: }";; \
-	    *) echo "FAIL check-xprop-whole $$level: $${verdict:-no verdict, exit $$code} ($(CHECKS)/xprop_whole/$$level.log)"; status=1;; \
-	  esac; \
-	done; exit $$status
+	$(call xprop_levels,check-xprop-whole,$(CHECKS)/xprop_whole,+stim=$(XPROP_WHOLE_STIM) +whole)
 
 # chains traced in the netlist, then shifted in a simulation
 check-scan: $(CELL_MODELS)

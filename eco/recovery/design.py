@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Design description of the patched copy, with its paths counted from the project's root.
-
-The sign-off command reads a design's files from the project's root and runs the bench there, so
-the copy's sources get the copy's folder in front, and the bench is told where the copy's cases
-lie. The constraints are not patched, and the layout and the sign-off read them from the project.
-"""
+"""Design description of the patched copy, with its paths counted from the project's root"""
 
 import json
 import sys
@@ -14,6 +9,8 @@ with open(f"{copy}/design.json") as handle:
     design = json.load(handle)
 
 
+# The sign-off reads a design's files and runs its bench from the project's root. The
+# constraints are not patched and stay the project's.
 def moved(paths):
     return [f"{copy}/{path}" for path in paths]
 

@@ -1,8 +1,4 @@
-# Functional ECO of release 1.1 on the final 1.0 layout
-# The patch is written out cell by cell below and reads only register outputs and the nets that
-# feed the changed registers, which the 1.0 database keeps under their synthesized names. Each new
-# cell goes beside the cells it connects to, in space that fillers give up, every other cell stays
-# where it is, and only the nets whose pins changed are routed again. Fill follows in the final stage.
+# Functional ECO of release 1.1 on the final 1.0 layout, gate by gate
 
 set stage_corners {slow fast}
 source flow/setup.tcl
@@ -50,16 +46,6 @@ proc true_output {name} {
     }
   }
   error "ECO: no inverter on $name/QN"
-}
-
-# The input pin of a cell that a given net reaches, where the cell must have exactly one.
-proc input_on {inst net} {
-  set found {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] eq $net} { lappend found $iterm }
-  }
-  if {[llength $found] != 1} { error "ECO: [$inst getName] takes [$net getName] on [llength $found] pins" }
-  return [lindex $found 0]
 }
 
 # new cells, each with the net that its output drives
@@ -130,6 +116,10 @@ proc move_input {iterm net} {
   $iterm connect $net
   mark $net
 }
+
+# The patch reads register outputs and a few nets that the frozen 1.0 database keeps under the
+# names that synthesis gave them, each checked by its driving cell. The final equivalence proof
+# against the patched RTL stands behind every connection.
 
 # Change A: a line ends after its 2048th pixel
 # The true beat_last, which only right_last, the frame width's clock gate and the sequencer's pad

@@ -1,10 +1,8 @@
 #!/usr/bin/env python3
-"""Deliberate test bug: takes one fix of release 1.1 out of the patched copy's RTL.
+"""Deliberate test bug: takes one fix of release 1.1 out of the patched copy's RTL"""
 
-The planted faults of the ECO's sign-off configuration run this in their copy of the project,
-after make has built the patched copy under build/eco/source. The copy sits behind the build
-folder's link, which patch does not follow, so the line is replaced here.
-"""
+# The copy sits behind the build folder's link, which patch does not follow, so the planted
+# faults replace the line here.
 
 import sys
 
