@@ -12,8 +12,10 @@ the interface rules. The RTL change is a patch on the frozen 1.0 RTL
 21 cells added in filler space and 58 nets routed again by a scripted ECO
 stage (``eco/recovery/functional_eco.tcl``). The outline, the pins, the
 placement of every 1.0 cell and the clock tree's cells stay as signed off
-in 1.0. It is run r07. ``make signoff`` rebuilds the 1.0 layout, signs it
-off, then builds and signs off the ECO.
+in 1.0. It is run r07. ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean checkout of commit f5dc9db rebuilt the 1.0 layout and signed it off,
+then built the ECO and signed it off, both with ``SIGNOFF PASS`` and nothing
+pending.
 
 What changed
 ------------
@@ -62,7 +64,7 @@ The final netlist, the GDS and the SPEF of 1.1 are built by
 Figures
 -------
 
-From run r07 (sign-off of the ECO configuration, commit in the run record),
+From run r07 (sign-off of the ECO configuration, commit f5dc9db),
 on the extracted ECO layout with 5% OCV, beside run r06 of release 1.0.
 
 .. list-table::

@@ -111,9 +111,9 @@ last recorded sign-off run of each configuration wrote (r06 for
      - 39,570
      - `r06 <r06-release.rst>`_
    * - r07
-     - see the record
+     - f5dc9db (layout and release run)
      - 32
-     - functional ECO of release 1.1 on the final layout of r06 (21 cells, 58 nets routed again), whole sign-off of the ECO configuration (SIGNOFF PASS, recorded), release 1.1
+     - functional ECO of release 1.1 on the final layout of r06 (21 cells, 58 nets routed again), whole sign-off of the ECO configuration (SIGNOFF PASS, recorded), release run of both configurations from a clean checkout (SIGNOFF PASS with --release), release 1.1
      - +57.1
      - 0
      - +8.4

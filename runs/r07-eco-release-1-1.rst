@@ -8,7 +8,8 @@ synthesized, and the ECO stage (``eco/recovery/functional_eco.tcl``) added
 the change to the final 1.0 database cell by cell. Fill, extraction, GDS and
 the views then ran the 1.0 scripts on the result. The rebuilt 1.0 final DEF
 had SHA-256 ``0aa4cd8a371ad319...``, and the ECO's final DEF
-``a28779b0cabb5697...``. The figures below are from the sign-off run recorded here.
+``a28779b0cabb5697...``. The figures below are from the sign-off runs recorded here, the last of
+them the release run from a clean checkout of commit f5dc9db.
 
 The change
 ==========
@@ -196,6 +197,48 @@ The floorplan check had been written for a placed DEF and failed on the
 first routed one (fillers counted into the utilization, and a wire method
 that laypnr's database lacks). It now leaves fillers out and reads the
 signal wires from the DEF, and still passes on the placed 1.0 DEF.
+
+Release run from a clean checkout
+=================================
+
+A fresh clone of commit f5dc9db beside the locked limits, with an empty
+build folder, ran ``make signoff SIGNOFF_FLAGS=--release`` at 4 threads in
+83 minutes: the 1.0 layout from synthesis to GDS and its views, its proof
+and its whole sign-off with the release bars and the own checks, then the
+ECO from the rebuilt 1.0 database, its proof, its views, its whole sign-off
+with the release bars and its own checks. The rebuilt 1.0 final DEF and the
+ECO's final DEF had the same SHA-256 as the runs in the checkout, and both
+reports hold ``release: true`` with no check left out:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  faults       21 of 21 items passed
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS dismon: 31 passed; not applicable: frozen, antenna, levels
+   PASS check-power: idle standard-cell power 6.5% of full load, at most 15% (1.610 against 24.820 mW; SS corner, extracted parasitics)
+   own checks passed
+   [eqcheck] Verdict: EQUIVALENT (exit 0)
+   PASS  lock         2 of 2 items passed
+   PASS  faults       4 of 4 items passed
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS dismon_recovery: 32 passed; not applicable: antenna, levels
+   PASS check-power: idle standard-cell power 6.5% of full load, at most 15% (1.611 against 24.825 mW; SS corner, extracted parasitics)
+   own checks passed
+   PASS check-xprop-whole netlist: no unknown control output from cycle 5 to 18797, and all 3924 beats, 800 map words and 10 reports through
+   check_floorplan: build/eco/final/dismon.def passes
+
+Commit f5dc9db differs from the commit of the ``--record`` run only in file
+headers, one unused procedure of the ECO stage and one make recipe shared by
+both four-state checks. The ECO stage gave the same DEF before and after.
+
+``.ci/run`` on another fresh clone of f5dc9db, with an empty ``HOME`` and
+nothing else running, passed in 13.7 minutes: the 1.0 source checks, the
+flow through global placement with the floorplan check, the placed
+netlist's proof and the early sign-off, and the ECO configuration's lock,
+design, bench, coverage and mutant checks on the patched copy (mutants 318 s
+for 1.0 and 394 s for 1.1). A first CI run, with a whole sign-off beside it,
+took 17 minutes.
 
 What was not checked
 ====================
