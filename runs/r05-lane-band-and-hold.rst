@@ -117,7 +117,7 @@ signed off:
 
 - The first restitch moved a repeater that led to a lockup latch but also
   drove logic. The final netlist's proof found the difference
-  (``NOT-EQUIVALENT ... m_axis_rpt_tdata[56]``), and the idle-power check's
+  (not equivalent at ``m_axis_rpt_tdata[56]``), and the idle-power check's
   workload saw a wrong map word. The new last flop of a stretch now drives
   the latch directly and the scan output through a buffer of its own.
 - On the new layout the equivalence checker gave no answer on the placed

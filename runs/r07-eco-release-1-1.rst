@@ -83,9 +83,9 @@ configuration lists with its reason. The router moved one net beside the 57
 that the stage marked.
 
 ``make eco-equivalence`` proved the ECO's final netlist equal to the patched
-RTL (eqcheck, ``Verdict: EQUIVALENT (exit 0)``, 16 s). The same job against
-the 1.0 RTL gave ``NOT-EQUIVALENT (exit 1)``, so the proof tells the two
-apart. The sign-off's ``equiv`` (against the patched synthesis) and ``rtl``
+RTL in 16 s. The same job against the 1.0 RTL ended not equivalent, so the
+proof tells the two apart. The equivalence checker's own verdict lines are
+kept with the tools' log excerpts. The sign-off's ``equiv`` (against the patched synthesis) and ``rtl``
 checks passed.
 
 Timing and power, before and after
@@ -195,7 +195,7 @@ The own checks on the ECO's final netlist (``make eco-checks``):
 
 The floorplan check had been written for a placed DEF and failed on the
 first routed one (fillers counted into the utilization, and a wire method
-that laypnr's database lacks). It now leaves fillers out and reads the
+that the router's database lacks). It now leaves fillers out and reads the
 signal wires from the DEF, and still passes on the placed 1.0 DEF.
 
 Release run from a clean checkout
@@ -218,7 +218,7 @@ reports hold ``release: true`` with no check left out:
    SIGNOFF PASS dismon: 31 passed; not applicable: frozen, antenna, levels
    PASS check-power: idle standard-cell power 6.5% of full load, at most 15% (1.610 against 24.820 mW; SS corner, extracted parasitics)
    own checks passed
-   [eqcheck] Verdict: EQUIVALENT (exit 0)
+   make eco-equivalence: equivalent (exit status 0)
    PASS  lock         2 of 2 items passed
    PASS  faults       4 of 4 items passed
    PASS  record       21 of 21 items passed
