@@ -1127,3 +1127,189 @@ stream never sets ``counts_left``, because it never ends a map line during
 a scan (Histogram), and never holds a closing beat with a line open,
 because its lines end with ``tlast``.
 
+
+Release 2.0, the 1.2 GHz grade
+==============================
+
+Release 2.0 is release 1.1's function laid out again for a clock of 833 ps
+(1.2 GHz), as a second macro with the outline, pins and pin order of
+release 1.0. Everything but the period stays as in release 1.0 in absolute
+time: the port budgets of 375, 425 and 515 ps, 28 ps of setup and 8 ps of
+hold uncertainty, 5% OCV, shift at 100 MHz and the 13 cycles of latency. At
+1.2 GHz and 32 lanes the block carries 300 Mpixel/s. The grade's changes
+live in ``grade1200/`` and are applied by the build to a copy of release
+1.1, as the ECO's are.
+
+Timing plan
+-----------
+
+The period loses 108 ps, and so does every port path, because the budgets
+are absolute. We take each pipeline stage's worst setup slack at SS from
+the sign-off of release 1.0 (run r06) and of release 1.1 (run r07) and
+subtract 108 ps. That is what the stage would have at 833 ps if nothing
+changed. Every stage pair not listed had more than 280 ps at 941 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 12 34
+
+   * - Stage (worst path)
+     - r06 (ps)
+     - r07 (ps)
+     - at 833 ps
+     - Means
+   * - group B, prefix and suffix minima (``group.prefix_a`` to
+       ``group.prefix_b``, 24 gates)
+     - +59.9
+     - +59.9
+     - -48.1
+     - synthesis at 833 ps, SLVT on the path, sizing
+   * - input unit to a sequencer clock gate enable (``line_index`` through
+       ``line_continues``, 21 gates, 1.1 only)
+     - +132.8
+     - +57.1
+     - -50.9
+     - synthesis at 833 ps (the column compare is an unbalanced OR chain),
+       SLVT, the sequencer placed beside the input unit
+   * - ``m_axis_rpt_tready`` to the report FIFO count (515 ps budget)
+     - +81.3
+     - +79.9
+     - -28.1
+     - SLVT, the count registers placed at the east pins
+   * - input unit, line state (``line_index`` to ``trail``)
+     - +175.5
+     - +112.0
+     - +4.0
+     - SLVT where needed
+   * - histogram pair sum (``word_high`` to ``pair_sum``)
+     - +117.5
+     - +117.5
+     - +9.5
+     - SLVT where needed
+   * - lane cost to group A (``lanes[*].cost`` to ``group.best_a``)
+     - +124.7
+     - +124.7
+     - +16.7
+     - none planned
+   * - ``m_axis_disp_tready`` to the map FIFO count (425 ps budget)
+     - +149.5
+     - +148.2
+     - +40.2
+     - none planned
+   * - ``rst_n`` to the output unit's gate enable (470 ps budget)
+     - +149.6
+     - +148.2
+     - +40.2
+     - none planned
+   * - winner, fine gate enables
+     - +152.7
+     - +152.7
+     - +44.7
+     - none planned
+   * - monitor, configuration to winner
+     - +161.5
+     - +161.5
+     - +53.5
+     - none planned
+   * - report outputs (515 ps budget)
+     - +227.0
+     - +228.3
+     - +119.0
+     - none planned
+   * - root clock gate enables
+     - +454.6
+     - +454.6
+     - +346.6
+     - none planned
+
+Three stages fall short by 28 to 51 ps, and three more keep under 20 ps. In
+release 1.0 only 3.5% of the cells are SLVT, so the threshold voltage is
+the first means: an SLVT gate is about a quarter faster than its LVT twin
+at SS. Synthesis is run at 833 ps so that the deep paths are restructured
+before placement, and the flow's repair then swaps and sizes on the placed
+paths. The group B path is already half SLVT, so if a placed report shows
+that it can't close by physical means, the RTL rebalance is to split group
+B into two edges and drop one of the two spare edges after the merge
+(edges 10 and 11). The merge then moves to edge 7 and the latency stays at
+13 cycles. The two other short stages have their own RTL fallbacks that
+keep the ports' cycle behaviour: the column compare can be registered a
+cycle ahead from ``this_column == 2046``, and the report count can select
+between ready-made ``count + 1`` and ``count - 1``. Each such change is
+reviewed before it is written and goes in as a patch in the grade's folder.
+
+Cloned broadcast drivers (``window.left_hold``, ``window.last_phase``,
+``left_front.census``) had 196 to 214 ps of routed slack in run r03, so
+they keep more than 80 ps at 833 ps. Useful clock skew is not planned,
+because the tree builder ignores set latencies and the short stages start
+and end in the same branches.
+
+The costs, estimated from run r06 at SS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Estimate
+   * - leakage
+     - An SLVT gate leaks about 6.4 times its LVT twin at SS (a NAND2x1's
+       mean leakage, 58 against 9 nW). Combinational leakage was 0.48 mW with
+       1,393 SLVT cells. At the limit of 35% SLVT it would be about 1.4 mW,
+       and the idle standard-cell power about 2.5 mW against a busy power of
+       about 28 mW at 1.2 GHz, 9% against the 15% limit.
+   * - hold
+     - Hold does not depend on the period. SLVT swaps go onto long paths,
+       and the short paths that hold repair buffers (scan links, shift
+       registers, SRAM inputs) keep their cells, so we expect about the 1,300
+       hold buffers of release 1.0.
+   * - area
+     - Sizing and SLVT swaps add a few percent of cell area. Cell area was
+       7,620 um2 in a core of 30,019 um2 with 9,129 um2 of SRAMs, so the
+       utilization stays under 60%.
+   * - IR drop
+     - The SRAMs' power rises to 2.83 and 1.13 mW, and the cells' switching
+       power by 13%. Release 1.0 dropped 1.39% on VDD, so about 1.6% is
+       expected against the 3% limit.
+   * - shift
+     - Shift runs at 100 MHz as before, through the same lockup latches, and
+       its hold at FF is the same as the functional hold.
+
+Flow margins against the sign-off
+---------------------------------
+
+The flow's extraction and the sign-off's are different engines on the same
+rules file, and on the layout of run r07 the flow's gives 9% more
+capacitance (67.7 against 62.1 pF over all nets). We timed the worst 25
+setup endpoints at SS and the worst 25 hold endpoints at FF of run r07 in
+one-corner sessions on both extractions and both sets of libraries. With the
+sign-off's extraction every slack equals the sign-off's to 0.1 ps, so
+libraries, derates, clock reconvergence (24.3 ps on the worst path) and the
+constraints agree. The whole gap is the extraction, plus 4.5 ps from the
+flow's sessions that hold both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path (r07)
+     - Sign-off
+     - Flow extraction, one corner
+     - Flow, both corners
+   * - setup, ``line_index`` to the sequencer gate
+     - +57.1
+     - +44.5
+     - +40.0
+   * - setup, group B (``prefix_b[21][0]``)
+     - +59.9
+     - +53.3
+     - +51.8
+   * - hold, scan link ``delay_tag[60]`` to ``delay_tag[61]``
+     - +8.4
+     - +8.7
+     - +8.7
+
+So the flow reads setup 6 to 17 ps worse than the sign-off, and hold 0.3 to
+0.7 ps better. The grade keeps a setup margin of 10 ps in the stages before
+routing, where wires are estimated, and repairs to 0 ps on the routed
+extraction, which leaves 6 ps or more at sign-off. The hold margin stays at
+4 ps in every stage, which covers the extraction's 0.7 ps and most of the
+4 to 6 ps by which a top's flat timing reads a block's hold worse.
