@@ -1,0 +1,72 @@
+# Release 2.0: release 1.1's function laid out again at 833 ps, in release 1.0's outline and pins
+
+GRADE_DIR := build/grade
+GRADE_SOURCE := $(GRADE_DIR)/source
+GRADE_PATCHES := $(addprefix grade1200/,constraints.patch flow.patch)
+GRADE_CONFIG := signoff/dismon_1200.toml
+GRADE_FLOW := $(abspath $(GRADE_DIR))
+GRADE_CHECKS := $(GRADE_FLOW)/checks
+
+.PHONY: grade-source grade-bench grade-ci grade-synth grade-early grade-layout grade-equivalence grade-checks grade-handoff \
+  grade-handoff-views grade-signoff
+
+# Release 1.1's patched copy, with the grade's constraints and settings on top
+grade-source: $(GRADE_DIR)/design.json
+
+$(GRADE_DIR)/design.json: $(ECO_DIR)/design.json $(GRADE_PATCHES) grade1200/design.py
+	rm -rf $(GRADE_SOURCE) && mkdir -p $(GRADE_SOURCE)
+	rsync -a $(ECO_SOURCE)/ $(GRADE_SOURCE)/
+	for patch in $(GRADE_PATCHES); do patch -p1 -s -d $(GRADE_SOURCE) < $$patch || exit 1; done
+	python3 grade1200/design.py $(GRADE_SOURCE) > $@.part && mv $@.part $@
+
+# sign-off checks of the grade's sources: lock, design, testbench, coverage, mutants
+grade-bench: $(GRADE_DIR)/design.json
+	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/grade_bench
+
+# CI: the grade's lock and its early sign-off on the synthesized netlist
+grade-ci: grade-early
+	signoff run $(GRADE_CONFIG) --only lock --out build/signoff/grade_lock
+
+# Every layout stage runs the released rules and scripts inside the copy, with the flow folder
+# moved to build/grade.
+GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_SOURCE) FLOW=$(GRADE_FLOW) HANDOFF=$(GRADE_FLOW)/handoff
+
+grade-synth: $(GRADE_DIR)/design.json
+	$(GRADE_MAKE) $(GRADE_FLOW)/synth/dismon.v
+
+grade-early: grade-synth
+	signoff run $(GRADE_CONFIG) --early $(GRADE_DIR)/synth/dismon.v
+
+grade-layout: $(GRADE_DIR)/design.json
+	$(GRADE_MAKE) $(GRADE_FLOW)/final/dismon.gds $(GRADE_FLOW)/final/dismon.png
+
+grade-equivalence: grade-layout
+	$(GRADE_MAKE) equivalence-final
+
+GRADE_VIEW_LINE := Generated from the layout of release 2.0 by make grade-handoff, and copied into handoff-2.0/ by make grade-handoff-views
+
+grade-handoff: grade-layout
+	$(GRADE_MAKE) VIEW_LINE="$(GRADE_VIEW_LINE)" handoff
+
+grade-handoff-views: grade-layout
+	$(GRADE_MAKE) VIEW_LINE="$(GRADE_VIEW_LINE)" HANDOFF_COPY=$(abspath handoff-2.0) handoff-views
+
+# The project's own checks run in the copy, so that they read its bench, cases and settings.
+GRADE_CHECK_VARS = CHECKS=$(GRADE_CHECKS) CHECK_NETLIST=$(GRADE_FLOW)/final/dismon.v \
+  CHECK_DEF=$(GRADE_FLOW)/final/dismon.def START_DEF=$(GRADE_FLOW)/scan/dismon.def
+
+grade-checks: grade-layout
+	status=0; \
+	$(GRADE_MAKE) $(GRADE_CHECK_VARS) own-checks || status=1; \
+	$(GRADE_MAKE) $(GRADE_CHECK_VARS) check-xprop-whole || status=1; \
+	cd $(GRADE_SOURCE) && CHECK_DEF=$(GRADE_FLOW)/final/dismon.def $(CHECKER) scripts/check_floorplan.tcl || status=1; \
+	exit $$status
+
+# Whole sign-off of the grade: the layout from synthesis, its proof, its views, then every check
+grade-signoff: grade-layout grade-equivalence grade-handoff
+	status=0; signoff run $(GRADE_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory grade-checks || status=1; exit $$status
+
+# one own check on the grade's final layout, for the planted faults
+grade-check-%:
+	$(GRADE_MAKE) $(GRADE_CHECK_VARS) check-$*
