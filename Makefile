@@ -179,8 +179,9 @@ include scripts/checks.mk
 
 # integration: port timing of the committed views, and the figures of the built block
 .PHONY: check-ports figures
+PORT_VIEWS ?= handoff
 check-ports:
-	@python3 scripts/check_ports.py handoff
+	@python3 scripts/check_ports.py $(PORT_VIEWS)
 
 # Run after make signoff, whose reports and scan check it reads. The power run gives the figures
 # at every corner; the idle limit itself is judged by check-power, so its verdict is ignored here.

@@ -97,3 +97,41 @@ build = "python3 tests/faults/damage.py rows build/grade/scan/dismon.def 50"
 command = "make grade-check-utilisation"
 says = "FAIL check-utilisation"
 needs = ["build/grade/scan/dismon.def", "build/grade/final/dismon.def"]
+
+# Views of release 2.0, committed under handoff-2.0/ by make grade-handoff-views
+
+[[rebuilt]]
+committed = "handoff-2.0/dismon.lef"
+built = "build/grade/handoff/dismon.lef"
+
+[[rebuilt]]
+committed = "handoff-2.0/dismon_ss.lib"
+built = "build/grade/handoff/dismon_ss.lib"
+
+[[rebuilt]]
+committed = "handoff-2.0/dismon_ff.lib"
+built = "build/grade/handoff/dismon_ff.lib"
+
+[[rebuilt]]
+committed = "handoff-2.0/dismon_func.sdc"
+built = "build/grade/handoff/dismon_func.sdc"
+
+[[rebuilt]]
+committed = "handoff-2.0/dismon_shift.sdc"
+built = "build/grade/handoff/dismon_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff-2.0/dismon_budget_func_ss.sdc"
+built = "build/grade/handoff/dismon_budget_func_ss.sdc"
+
+[[rebuilt]]
+committed = "handoff-2.0/dismon_budget_shift_ss.sdc"
+built = "build/grade/handoff/dismon_budget_shift_ss.sdc"
+
+[[rebuilt]]
+committed = "handoff-2.0/dismon_budget_func_ff.sdc"
+built = "build/grade/handoff/dismon_budget_func_ff.sdc"
+
+[[rebuilt]]
+committed = "handoff-2.0/dismon_budget_shift_ff.sdc"
+built = "build/grade/handoff/dismon_budget_shift_ff.sdc"
