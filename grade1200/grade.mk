@@ -29,7 +29,8 @@ grade-ci: grade-early
 
 # Every layout stage runs the released rules and scripts inside the copy, with the flow folder
 # moved to build/grade.
-GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_SOURCE) FLOW=$(GRADE_FLOW) HANDOFF=$(GRADE_FLOW)/handoff
+GRADE_MAKE = PINS_DEF=$(abspath $(FLOW))/final/dismon.def \
+  $(MAKE) --no-print-directory -C $(GRADE_SOURCE) FLOW=$(GRADE_FLOW) HANDOFF=$(GRADE_FLOW)/handoff
 
 grade-synth: $(GRADE_DIR)/design.json
 	$(GRADE_MAKE) $(GRADE_FLOW)/synth/dismon.v
@@ -37,7 +38,8 @@ grade-synth: $(GRADE_DIR)/design.json
 grade-early: grade-synth
 	signoff run $(GRADE_CONFIG) --early $(GRADE_DIR)/synth/dismon.v
 
-grade-layout: $(GRADE_DIR)/design.json
+# The floorplan takes release 1.0's pins from its final layout.
+grade-layout: $(GRADE_DIR)/design.json $(FLOW)/final/dismon.def
 	$(GRADE_MAKE) $(GRADE_FLOW)/final/dismon.gds $(GRADE_FLOW)/final/dismon.png
 
 grade-equivalence: grade-layout
