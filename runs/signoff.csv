@@ -18,6 +18,26 @@ dismon,setup_slack_ns,0.059894
 dismon,synth_cells,36150
 dismon,timed_endpoints,53288
 dismon,wire_length_um,394185
+dismon_1200,bench_busy_end_ns,51405.7
+dismon_1200,bench_busy_start_ns,229.492
+dismon_1200,bench_idle_end_ns,54432.8
+dismon_1200,bench_idle_start_ns,52766.8
+dismon_1200,bench_latency_max_cycles,13
+dismon_1200,bench_latency_min_cycles,13
+dismon_1200,bench_mpixel_per_s,265.625
+dismon_1200,cell_area_um2,7901.65
+dismon_1200,core_area_um2,30019.1
+dismon_1200,die_area_um2,30792.8
+dismon_1200,excepted_endpoints,0
+dismon_1200,exceptions,2
+dismon_1200,hold_slack_ns,0.007629
+dismon_1200,mpixel_per_s_at_1200_mhz,300
+dismon_1200,period_ns,0.833
+dismon_1200,power_mw,79.6352
+dismon_1200,setup_slack_ns,0.024462
+dismon_1200,synth_cells,36310
+dismon_1200,timed_endpoints,53296
+dismon_1200,wire_length_um,397067
 dismon_recovery,bench_busy_end_ns,58070.5
 dismon_recovery,bench_busy_start_ns,259.246
 dismon_recovery,bench_idle_end_ns,61490.1
