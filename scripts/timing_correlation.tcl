@@ -39,8 +39,11 @@ set out [open $::env(OUT) w]
 puts $out "signoff_ps\tthis_ps\tendpoint\tstartpoint"
 foreach line $ends {
   lassign [split $line \t] reference end start
-  set paths [find_timing_paths -path_delay $side -from [get_pins [string map {\\ {}} $start]] \
-    -to [get_pins [string map {\\ {}} $end]]]
+  set from [get_pins -quiet [string map {\\ {}} $start]]
+  if {![llength $from]} { set from [get_ports $start] }
+  set to [get_pins -quiet [string map {\\ {}} $end]]
+  if {![llength $to]} { set to [get_ports $end] }
+  set paths [find_timing_paths -path_delay $side -from $from -to $to]
   if {![llength $paths]} { error "no $side path from $start to $end" }
   puts $out [format "%.1f\t%.1f\t%s\t%s" [expr {$reference * 1000}] [expr {[[lindex $paths 0] slack] * 1e12}] $end $start]
 }
