@@ -1144,102 +1144,185 @@ Timing plan
 -----------
 
 The period loses 108 ps, and so does every port path, because the budgets
-are absolute. We take each pipeline stage's worst setup slack at SS from
-the sign-off of release 1.0 (run r06) and of release 1.1 (run r07) and
-subtract 108 ps. That is what the stage would have at 833 ps if nothing
-changed. Every stage pair not listed had more than 280 ps at 941 ps.
+are absolute. We take the worst setup slack at SS of every endpoint group
+(registers of one name) from the sign-off of release 1.0 (run r06) and of
+release 1.1 (run r07) and subtract 108 ps. That is what the group would have
+at 833 ps if nothing changed. The table holds every group under 128 ps in
+either run, so under +20 ps at 833 ps, and the grade's own sign-off figure
+(run r09). The root clock gates' own enables had +454.7 ps in r06 and have
++303.6 ps in r09.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 12 12 12 34
+   :widths: 26 34 10 10 10 10
 
-   * - Stage (worst path)
+   * - Endpoint group
+     - Stage
      - r06 (ps)
      - r07 (ps)
      - at 833 ps
-     - Means
-   * - group B, prefix and suffix minima (``group.prefix_a`` to
-       ``group.prefix_b``, 24 gates)
-     - +59.9
-     - +59.9
-     - -48.1
-     - synthesis at 833 ps, SLVT on the path, sizing
-   * - input unit to a sequencer clock gate enable (``line_index`` through
-       ``line_continues``, 21 gates, 1.1 only)
+     - r09 (ps)
+   * - ``sequencer.clockgate``
+     - input unit ``line_index`` through ``line_continues`` to a sequencer gate enable
      - +132.8
      - +57.1
      - -50.9
-     - synthesis at 833 ps (the column compare is an unbalanced OR chain),
-       SLVT, the sequencer placed beside the input unit
-   * - ``m_axis_rpt_tready`` to the report FIFO count (515 ps budget)
+     - +102.4
+   * - ``group.prefix_b[*][*]``
+     - group B prefix minima
+     - +59.9
+     - +59.9
+     - -48.1
+     - +43.8
+   * - ``group.suffix_b[*][*]``
+     - group B suffix minima
+     - +62.5
+     - +62.5
+     - -45.5
+     - +37.2
+   * - ``sequencer.slot_cycle``
+     - slot timer, from ``line_continues``
+     - +151.1
+     - +75.4
+     - -32.6
+     - +231.5
+   * - ``sequencer.credits[*]``
+     - disparity credits, from ``line_continues``
+     - +154.8
+     - +79.1
+     - -28.9
+     - +110.1
+   * - ``output_unit.rpt_count[*]``
+     - report FIFO count, from ``m_axis_rpt_tready`` (515 ps budget)
      - +81.3
      - +79.9
      - -28.1
-     - SLVT, the count registers placed at the east pins
-   * - input unit, line state (``line_index`` to ``trail``)
+     - +24.5
+   * - ``output_unit.rpt_committed[*]``
+     - report FIFO reservations, from ``m_axis_rpt_tready``
+     - +96.4
+     - +95.1
+     - -12.9
+     - +43.4
+   * - ``group.index_b[*]``
+     - group B index
+     - +95.9
+     - +95.9
+     - -12.1
+     - +42.6
+   * - ``output_unit.rpt_room``
+     - report room flag, from ``m_axis_rpt_tready``
+     - +104.0
+     - +102.7
+     - -5.3
+     - +36.0
+   * - ``sequencer.tick[*]``
+     - slot phase, from ``line_continues``
+     - +182.7
+     - +107.0
+     - -1.0
+     - +143.5
+   * - ``sequencer.winner_enable``
+     - winner root gate enable flop, from ``line_continues``
+     - +185.5
+     - +109.8
+     - +1.8
+     - +154.0
+   * - ``group.best_b[*]``
+     - group B best
+     - +110.4
+     - +110.4
+     - +2.4
+     - +46.7
+   * - ``sequencer.window_enable``
+     - window root gate enable flop
+     - +187.0
+     - +111.3
+     - +3.3
+     - +160.7
+   * - ``sequencer.front_enable``
+     - front-end root gate enable flop
+     - +187.1
+     - +111.4
+     - +3.4
+     - +161.1
+   * - ``input_unit.trail[*]``
+     - input unit line state
      - +175.5
      - +112.0
      - +4.0
-     - SLVT where needed
-   * - histogram pair sum (``word_high`` to ``pair_sum``)
+     - +115.5
+   * - ``sequencer.hold[*]``
+     - pad hold count
+     - +189.1
+     - +113.4
+     - +5.4
+     - +125.7
+   * - ``histogram.pair_sum[*]``
+     - histogram pair sum
      - +117.5
      - +117.5
      - +9.5
-     - SLVT where needed
-   * - lane cost to group A (``lanes[*].cost`` to ``group.best_a``)
+     - +110.7
+   * - ``histogram.near_product[*]``
+     - near percentile product
+     - +123.5
+     - +123.5
+     - +15.5
+     - +84.5
+   * - ``sequencer.hist_wake``
+     - histogram wake
+     - +199.4
+     - +123.7
+     - +15.7
+     - +187.5
+   * - ``group.best_a[*][*]``
+     - group A best, from the lane costs
      - +124.7
      - +124.7
      - +16.7
-     - none planned
-   * - ``m_axis_disp_tready`` to the map FIFO count (425 ps budget)
-     - +149.5
-     - +148.2
-     - +40.2
-     - none planned
-   * - ``rst_n`` to the output unit's gate enable (470 ps budget)
-     - +149.6
-     - +148.2
-     - +40.2
-     - none planned
-   * - winner, fine gate enables
-     - +152.7
-     - +152.7
-     - +44.7
-     - none planned
-   * - monitor, configuration to winner
-     - +161.5
-     - +161.5
-     - +53.5
-     - none planned
-   * - report outputs (515 ps budget)
-     - +227.0
-     - +228.3
-     - +119.0
-     - none planned
-   * - root clock gate enables
-     - +454.6
-     - +454.6
-     - +346.6
-     - none planned
+     - +46.6
+   * - ``group.index_a[*][*]``
+     - group A index
+     - +124.8
+     - +124.9
+     - +16.8
+     - +47.3
+   * - ``histogram.far_product[*]``
+     - far percentile product
+     - +125.5
+     - +125.5
+     - +17.5
+     - +98.1
 
-Three stages fall short by 28 to 51 ps, and three more keep under 20 ps. In
-release 1.0 only 3.5% of the cells are SLVT, so the threshold voltage is
-the first means: an SLVT gate is about a quarter faster than its LVT twin
-at SS. Synthesis is run at 833 ps so that the deep paths are restructured
-before placement, and the flow's repair then swaps and sizes on the placed
-paths. The group B path is already half SLVT, so if a placed report shows
-that it can't close by physical means, the RTL rebalance is to split group
-B into two edges and drop one of the two spare edges after the merge
-(edges 10 and 11). The merge then moves to edge 7 and the latency stays at
-13 cycles. The two other short stages have their own RTL fallbacks that
-keep the ports' cycle behaviour: the column compare can be registered a
-cycle ahead from ``this_column == 2046``, and the report count can select
-between ready-made ``count + 1`` and ``count - 1``. Each such change is
-reviewed before it is written and goes in as a patch in the grade's folder.
+Nine groups fall short, by up to 51 ps, in three stages: the input unit's
+``line_continues`` (release 1.1) into the sequencer, group B, and the report
+FIFO behind ``m_axis_rpt_tready``. In release 1.0 only 3.5% of the cells
+are SLVT, so the threshold voltage is the first means: an SLVT gate is
+about 18% faster than its LVT twin at SS (the median delay ratio over the
+kit's cells is 0.82). Synthesis is run at 833 ps so that the deep paths are
+restructured before placement, and the flow's repair then swaps and sizes
+on the placed paths. Each stage also has an RTL fallback that keeps the
+ports' cycle behaviour, should a placed report show that it cannot close
+by physical means:
 
-Cloned broadcast drivers (``window.left_hold``, ``window.last_phase``,
-``left_front.census``) had 196 to 214 ps of routed slack in run r03, so
-they keep more than 80 ps at 833 ps. Useful clock skew is not planned,
+- ``line_continues`` runs from ``line_index`` through the saturating
+  line-count compare, ``needs_room`` and ``held``. The line-count term can be
+  dropped, because a closing beat always needs a report entry.
+- Group B can be split over two edges, with one of the two spare edges after
+  the merge (edges 10 and 11) dropped. The merge then moves to edge 7 and the
+  latency stays at 13 cycles.
+- The report FIFO's count, reservations and room can be computed for
+  ``m_axis_rpt_tready`` low and high from registered state and selected by
+  the port.
+
+Each such change is reviewed before it is written and goes in as a patch in
+the grade's folder. None was needed: run r09 met every group at sign-off,
+the worst at +24.5 ps, with 8.5% SLVT cells.
+
+The broadcast drivers (``window.left_hold``, ``window.last_phase``,
+``left_front.census``) are already copied in the RTL and had at least 282 ps
+of slack in run r06, so they keep more than 170 ps at 833 ps. Useful clock skew is not planned,
 because the tree builder ignores set latencies and the short stages start
 and end in the same branches.
 
@@ -1253,7 +1336,7 @@ The costs, estimated from run r06 at SS:
      - Estimate
    * - leakage
      - An SLVT gate leaks about 6.4 times its LVT twin at SS (a NAND2x1's
-       mean leakage, 58 against 9 nW). Combinational leakage was 0.48 mW with
+       mean leakage at SS and 100 C, 46 against 7 nW). Combinational leakage was 0.48 mW with
        1,393 SLVT cells. At the limit of 35% SLVT it would be about 1.4 mW,
        and the idle standard-cell power about 2.5 mW against a busy power of
        about 28 mW at 1.2 GHz, 9% against the 15% limit.
@@ -1278,7 +1361,7 @@ Flow margins against the sign-off
 ---------------------------------
 
 The flow's extraction and the sign-off's are different engines on the same
-rules file, and on the layout of run r07 the flow's gives 9% more
+rules file (run record r08), and on the layout of run r07 the flow's gives 9% more
 capacitance (67.7 against 62.1 pF over all nets). We timed the worst 25
 setup endpoints at SS and the worst 25 hold endpoints at FF of run r07 in
 one-corner sessions on both extractions and both sets of libraries. With the
@@ -1307,9 +1390,12 @@ flow's sessions that hold both corners:
      - +8.7
      - +8.7
 
-So the flow reads setup 6 to 17 ps worse than the sign-off, and hold 0.3 to
-0.7 ps better. The grade keeps a setup margin of 10 ps in the stages before
+So the flow reads setup 6 to 17 ps worse than the sign-off (6.1 to 12.6
+ps from the extraction, 1.5 to 4.5 ps more in the sessions with both
+corners), and hold up to 0.7 ps better. The grade keeps a setup margin of 10 ps in the stages before
 routing, where wires are estimated, and repairs to 0 ps on the routed
 extraction, which leaves 6 ps or more at sign-off. The hold margin stays at
-4 ps in every stage, which covers the extraction's 0.7 ps and most of the
-4 to 6 ps by which a top's flat timing reads a block's hold worse.
+4 ps in every stage. Less the extraction's 0.7 ps that leaves 3.3 ps, under
+the 4 to 6 ps by which a top's flat timing reads a block's hold worse, so
+the grade's hold is judged at sign-off, where r09 has +7.6 ps at FF. The
+comparison was made again on the grade's own layout (run r09).
