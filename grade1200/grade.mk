@@ -23,9 +23,8 @@ $(GRADE_DIR)/design.json: $(ECO_DIR)/design.json $(GRADE_PATCHES) grade1200/desi
 grade-bench: $(GRADE_DIR)/design.json
 	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/grade_bench
 
-# CI: the grade's lock and its early sign-off on the synthesized netlist
+# CI: the grade's early sign-off on the synthesized netlist, which also compares the lock
 grade-ci: grade-early
-	signoff run $(GRADE_CONFIG) --only lock --out build/signoff/grade_lock
 
 # Every layout stage runs the released rules and scripts inside the copy, with the flow folder
 # moved to build/grade.
