@@ -99,9 +99,9 @@ says = "FAIL check-utilisation"
 needs = ["build/grade/scan/dismon.def", "build/grade/final/dismon.def"]
 
 # Planted faults of the grade's review. The layout of release 1.1, built for 941 ps, brings back
-# the failing cases of findings G1 to G4 at 833 ps (the sequencer's slot and enable paths through
-# line_continues, and the report FIFO's paths from m_axis_rpt_tready). The group stage without its
-# SLVT cells brings back G5's (group B short by more than the LVT cells' delay).
+# the failing cases of findings G1 to G3 at 833 ps (the sequencer's gate, slot and credit paths
+# through line_continues, and the report FIFO's paths from m_axis_rpt_tready). The group stage
+# without its SLVT cells brings back G5's (group B short by more than the LVT cells' delay).
 [[fault]]
 name = "layout_of_941_ps"
 build = "cp build/eco/final/dismon.def build/grade/final/dismon.def"
@@ -113,6 +113,14 @@ name = "group_without_slvt"
 build = "python3 grade1200/faults/slow_cells.py build/grade/final/dismon.def group"
 fails = "slack:setup/func/SS"
 needs = ["build/grade/final/dismon.def"]
+
+# G4: repair after the tree took out the buffer at m_axis_rpt_tready, which the held port
+# buffers now keep. The port wired straight to the report FIFO's logic must fail port_buffers.
+[[fault]]
+name = "report_ready_port_unbuffered"
+build = "python3 grade1200/faults/remove_port_buffer.py m_axis_rpt_tready build/grade/final/dismon.v build/grade/final/dismon.def"
+fails = "electrical:port_buffers"
+needs = ["build/grade/final/dismon.v", "build/grade/final/dismon.def"]
 
 # Views of release 2.0, committed under handoff-2.0/ by make grade-handoff-views
 
