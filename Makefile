@@ -190,6 +190,7 @@ FIGURE_THREADS ?= 2
 figures: $(CELL_MODELS)
 	mkdir -p $(FIGURES)
 	-CELL_MODELS="$(CELL_MODELS)" POWER_TOOL="$(CHECKER) -threads $(FIGURE_THREADS)" SIM_THREADS=$(FIGURE_THREADS) \
+	  POWER_PERIOD_NS=$(POWER_PERIOD_NS) \
 	  POWER_CORNERS="TT FF" scripts/check_power.sh $(CHECK_NETLIST) $(CHECK_DEF) $(FIGURES)/power > $(FIGURES)/power.log 2>&1
 	python3 scripts/figures.py --power $(FIGURES)/power > $(FIGURES)/figures.txt; status=$$?; cat $(FIGURES)/figures.txt; exit $$status
 include scripts/mutant_proofs.mk

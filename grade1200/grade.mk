@@ -53,8 +53,10 @@ grade-handoff-views: grade-layout
 	$(GRADE_MAKE) VIEW_LINE="$(GRADE_VIEW_LINE)" HANDOFF_COPY=$(abspath handoff-2.0) handoff-views
 
 # The project's own checks run in the copy, so that they read its bench, cases and settings.
+# Power runs the workload's cycles at the grade's 833 ps, not at the copied bench's default.
+GRADE_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("$(GRADE_DIR)/design.json"))["clocks"][0]["period_ns"])')
 GRADE_CHECK_VARS = CHECKS=$(GRADE_CHECKS) CHECK_NETLIST=$(GRADE_FLOW)/final/dismon.v \
-  CHECK_DEF=$(GRADE_FLOW)/final/dismon.def START_DEF=$(GRADE_FLOW)/scan/dismon.def
+  CHECK_DEF=$(GRADE_FLOW)/final/dismon.def START_DEF=$(GRADE_FLOW)/scan/dismon.def POWER_PERIOD_NS=$(GRADE_PERIOD_NS)
 
 grade-checks: grade-layout
 	status=0; \

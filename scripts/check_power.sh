@@ -26,10 +26,24 @@ else
 fi
 sources="$CELL_MODELS models/fakeram_256x128.sv models/fakeram7_256x32.sv $work/dismon.v tb/dismon_tb.sv"
 
+# The bench runs the workload's cycles at the period given (the design's clock), and at its own
+# default otherwise. A faster grade's activity is then timed against its own clock.
+period_ns=${POWER_PERIOD_NS:-}
+if [ -n "$period_ns" ]; then
+  [[ $period_ns =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "POWER_PERIOD_NS '$period_ns' is not a period in ns"
+  sources="$sources +period_ns=$period_ns"
+fi
+
 # workload run for its windows
 tools/fourstate.sh dismon_tb "$work/workload.log" $sources +test=workload
 status=$?
 grep -q '^BENCH PASS' "$work/workload.log" && [ $status -eq 0 ] || fail "the workload run on the netlist did not pass ($work/workload.log)"
+clock=$(sed -n 's/^test .*, clock period \([0-9.]*\) ns$/\1/p' "$work/workload.log")
+[ -n "$clock" ] || fail "the workload run printed no clock period ($work/workload.log)"
+if [ -n "$period_ns" ]; then
+  python3 -c "import sys; sys.exit(abs($clock - $period_ns) > 0.0005)" ||
+    fail "the workload ran at $clock ns, not at the $period_ns ns asked for"
+fi
 figure() {
   local value
   value=$(awk -v name="$1" '$1 == "FIGURE" && $2 == name { print $3 }' "$work/workload.log")
@@ -40,7 +54,7 @@ busy_start=$(figure busy_start_ns) || exit 1
 busy_end=$(figure busy_end_ns) || exit 1
 idle_start=$(figure idle_start_ns) || exit 1
 idle_end=$(figure idle_end_ns) || exit 1
-echo "windows: busy $busy_start to $busy_end ps, idle $idle_start to $idle_end ps"
+echo "windows: busy $busy_start to $busy_end ps, idle $idle_start to $idle_end ps, clock $clock ns"
 
 # Activity of each window, from two runs. The busy run is cut off at the end of its window.
 SIM_THREADS=${SIM_THREADS:-2} tools/fourstate.sh dismon_tb "$work/busy.log" --activity "$work/busy.saif" "$busy_start" \
@@ -100,12 +114,13 @@ print(f"{corner}: standard cells busy {power['busy'][0] * 1e3:.3f} mW, idle {pow
 PYTHON
 done
 
-python3 - "$work" "$limit_pct" "$parasitics" "$gates_still" <<'PYTHON'
+python3 - "$work" "$limit_pct" "$parasitics" "$gates_still" "$clock" <<'PYTHON'
 import json
 import sys
 
 work, limit, parasitics = sys.argv[1], float(sys.argv[2]), sys.argv[3]
 gates_still = sys.argv[4] == "0"
+clock = sys.argv[5]
 figures = {}
 for window in ("busy", "idle"):
     try:
@@ -125,7 +140,8 @@ if figures["busy"][0] <= 0:
 ratio = 100.0 * figures["idle"][0] / figures["busy"][0]
 verdict = "PASS" if ratio <= limit and gates_still else "FAIL"
 print(f"{verdict} check-power: idle standard-cell power {ratio:.1f}% of full load, at most {limit:g}% "
-      f"({figures['idle'][0] * 1e3:.3f} against {figures['busy'][0] * 1e3:.3f} mW; SS corner, {parasitics})"
+      f"({figures['idle'][0] * 1e3:.3f} against {figures['busy'][0] * 1e3:.3f} mW; SS corner, {parasitics}, "
+      f"clock {clock} ns)"
       + ("" if gates_still else ", and a root clock gate runs in the idle window"))
 sys.exit(0 if verdict == "PASS" else 1)
 PYTHON

@@ -85,6 +85,8 @@ check-utilisation:
 	  { echo "FAIL check-utilisation: no figure ($(CHECKS)/utilisation.log)"; exit 1; }; \
 	exit $$code
 
+# the bench runs the workload at the design's clock
+POWER_PERIOD_NS ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 check-power: $(CELL_MODELS)
-	@CELL_MODELS="$(CELL_MODELS)" POWER_TOOL="$(CHECKER) -threads 2" \
+	@CELL_MODELS="$(CELL_MODELS)" POWER_TOOL="$(CHECKER) -threads 2" POWER_PERIOD_NS=$(POWER_PERIOD_NS) \
 	  scripts/check_power.sh $(CHECK_NETLIST) $(CHECK_DEF) $(CHECKS)/power
