@@ -1228,3 +1228,57 @@ not follow the build folder's link.
    * - ``reads_during_clear``
      - bank reads issued during a clear
      - ``make eco-xprop-whole``, RTL level
+
+Release 2.0
+===========
+
+Release 2.0 has the RTL, bench and cases of release 1.1, so everything
+above holds for it. The grade's sign-off configuration runs the bench at
+the grade's clock of 833 ps (the bench's ``+period_ns``), and the runs are
+cycle-based, so the same twelve runs give the same beats, words and
+reports at either period. In run r09 all twelve passed on the RTL and on
+both netlists, with 13 cycles of latency on every measured word, 100% of
+the lines and 99.8% of the branches (the same branch as in release 1.1),
+and the default draw of mutants caught 27 of 30 and 19 of 20 of the
+control logic. The survivors are 4, 12, 27 and 100, for the reasons given
+above.
+
+Planted faults of release 2.0
+-----------------------------
+
+The grade's configuration plants the four faults of release 1.1 in the
+grade's copy of the RTL (``grade1200/faults/remove_fix.py``), four faults
+of the project's own checks on the grade's final layout, and three faults
+of the grade's review (design review results, findings G1 to G5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - What is planted
+     - Caught by
+   * - ``array_cells_slvt``
+     - every LVT gate of the window, lanes and group stage made SLVT
+     - ``check-vt``
+   * - ``window_gate_always_on``
+     - the window's root clock gate enabled for good
+     - ``check-power``
+   * - ``scan_enable_tied_off``
+     - one configuration flop's scan enable tied to 0
+     - ``check-scan``
+   * - ``core_rows_dropped``
+     - the top 50 rows of the scan-stage floorplan taken out
+     - ``check-utilisation``
+   * - ``layout_of_941_ps``
+     - release 1.1's final layout timed at 833 ps
+     - sign-off setup at SS, with 112 endpoints in ten groups missing
+   * - ``group_without_slvt``
+     - the group stage's SLVT cells made LVT in the final DEF
+     - sign-off setup at SS (group B at -42.8 ps)
+   * - ``report_ready_port_unbuffered``
+     - the held buffer at ``m_axis_rpt_tready`` taken out of the final
+       netlist and DEF, with the port wired to the report FIFO's two gates
+     - the sign-off's electrical check, ``port_buffers``
+
+Run record r10 gives the faults runs and the endpoint groups that fail
+with ``layout_of_941_ps``.
