@@ -1357,6 +1357,15 @@ The costs, estimated from run r06 at SS:
      - Shift runs at 100 MHz as before, through the same lockup latches, and
        its hold at FF is the same as the functional hold.
 
+Runs r09 and r10 measured these costs. With the workload timed at 833 ps
+the standard cells take 28.39 mW busy and 1.94 mW idle at SS (6.8%), the
+static drop is 1.57% on VDD, and the cell area 7,902 um2 at a final
+utilization of 56.9%, all as estimated. Hold took 1,994 buffers, not
+about 1,300. The faster register tree now clocks the registers that feed
+the SRAMs as early as the SRAMs themselves at FF, and 878 of the buffers
+sit on the SRAMs' write and address inputs (run record r10 gives the cause
+and the ways to remove them).
+
 Flow margins against the sign-off
 ---------------------------------
 
