@@ -8,7 +8,7 @@ GRADE_FLOW := $(abspath $(GRADE_DIR))
 GRADE_CHECKS := $(GRADE_FLOW)/checks
 
 .PHONY: grade-source grade-bench grade-ci grade-synth grade-early grade-layout grade-equivalence grade-checks grade-handoff \
-  grade-handoff-views grade-signoff
+  grade-handoff-views grade-signoff grade-figures
 
 # Release 1.1's patched copy, with the grade's constraints and settings on top
 grade-source: $(GRADE_DIR)/design.json
@@ -73,3 +73,14 @@ grade-signoff: grade-layout grade-equivalence grade-handoff
 # one own check on the grade's final layout, for the planted faults
 grade-check-%:
 	$(GRADE_MAKE) $(GRADE_CHECK_VARS) check-$*
+
+# Run after make grade-signoff. Power at SS, TT and FF from the workload at the grade's clock, in
+# the copy, then the figures of the sign-off, the final netlist, the scan check and the views.
+GRADE_FIGURES := $(GRADE_FLOW)/figures
+grade-figures:
+	mkdir -p $(GRADE_FIGURES)
+	-$(GRADE_MAKE) $(GRADE_CHECK_VARS) FIGURES=$(GRADE_FIGURES) figures > $(GRADE_FIGURES)/copy.log 2>&1
+	python3 scripts/figures.py --signoff build/signoff/dismon_1200 --power $(GRADE_FIGURES)/power \
+	  --netlist $(GRADE_DIR)/final/dismon.v --chains $(GRADE_CHECKS)/scan/chains.txt \
+	  --clock $(GRADE_DIR)/final/clock_report.txt --views $(GRADE_DIR)/handoff > $(GRADE_FIGURES)/figures.txt; \
+	status=$$?; cat $(GRADE_FIGURES)/figures.txt; exit $$status
