@@ -75,7 +75,9 @@ grade-check-%:
 	$(GRADE_MAKE) $(GRADE_CHECK_VARS) check-$*
 
 # Run after make grade-signoff. Power at SS, TT and FF from the workload at the grade's clock, in
-# the copy, then the figures of the sign-off, the final netlist, the scan check and the views.
+# the copy, then the figures of the sign-off, the final netlist, the scan check and the views. The
+# copy's own collection after its power runs fails, since the sign-off's reports lie outside the
+# copy, and is ignored.
 GRADE_FIGURES := $(GRADE_FLOW)/figures
 grade-figures:
 	mkdir -p $(GRADE_FIGURES)

@@ -162,7 +162,8 @@ that.
 Not checked
 ===========
 
-The DRC of the grade ran the default draw only (65 of 322 windows). The
+The DRC of the grade ran the default draw only (65 of 322 windows) in
+this run. Run r10 ran nine more draws on the same layout. The
 sign-off's rtl check leaves 554 of 37,982 compare points to random
 simulation, as before; the flow's own proof covered them. SRAM timing and
 power rest on their abstract models and are estimates.
