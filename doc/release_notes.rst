@@ -2,6 +2,180 @@
 Release notes
 =============
 
+Release 2.0
+===========
+
+Release 2.0 of ``dismon`` is the 1.2 GHz grade: the function, RTL, bench
+and cases of release 1.1, synthesized and laid out again for a clock of
+833 ps in the outline, pins and pin order of release 1.0, so that it takes
+the place of 1.0 or 1.1 in the SoC floorplan. It is runs r09 (the layout
+and its sign-off) and r10 (the release). ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of commit 1e56f89 rebuilt
+releases 1.0, 1.1 and 2.0 and signed all three off with ``SIGNOFF PASS``
+and nothing pending.
+
+What changed
+------------
+
+* The functional period is 833 ps (``grade1200/constraints.patch``). Every
+  port budget, the uncertainties, the OCV, the shift clock and the latency
+  of 13 cycles stay as in release 1.0 in absolute time or cycles, so the
+  block's own share of each port path shrank by 108 ps.
+* The flow keeps release 1.0's core of 218.86 x 137.16 um whatever the
+  netlist's area, and takes 1.0's pins from its final DEF with
+  ``place_pin`` instead of spreading them (``grade1200/flow.patch``). The
+  first layout, which spread them, moved 85 of 143 pins (run r09).
+* The buffer or inverter at each functional port is held with
+  ``set_dont_touch`` from placement on. Without it, setup repair after the
+  clock tree took out the buffer of ``m_axis_rpt_tready``, whose paths were
+  the block's worst, and the sign-off's electrical check failed (review
+  finding G4).
+* No RTL changed. Synthesis at 833 ps with SLVT cells and sizing met every
+  endpoint group that the timing plan listed (block specification,
+  Release 2.0), with 8.5% SLVT cells against 3.5% in 1.1. The RTL
+  fallbacks of the plan stay written down and unbuilt.
+* The project's idle power check now runs the workload at the design's
+  own clock, so the grade's activity is timed against 833 ps.
+
+Contents added
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+   * - Constraint and flow patches, the grade's design description, make
+       targets and planted faults
+     - ``grade1200/``
+   * - Sign-off configuration of the grade, with the grade's locked limits,
+       release 1.0's frozen ports, pins, pin order and outline, and eleven
+       planted faults
+     - ``signoff/dismon_1200.toml``
+   * - Hand-off views of 2.0: LEF, Liberty at SS and FF, SDC of both modes,
+       budgets from the ``clk`` pin
+     - ``handoff-2.0/``
+
+The final netlist, the GDS and the SPEF of 2.0 are built by ``make
+grade-handoff`` into ``build/grade/handoff/`` and are not committed.
+
+Figures
+-------
+
+From run r09 (sign-off of the grade, commit 96cb013, repeated by the
+release run of r10) on the extracted layout with 5% OCV, and power from
+run r10, beside run r07 of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Required
+     - r07 (1.1)
+     - r09, r10 (2.0)
+   * - Setup slack at SS, ``func``
+     - 0 ps or more at the release's period
+     - +57.1 ps at 941 ps
+     - +24.5 ps at 833 ps
+   * - Hold slack, worst of SS, TT and FF
+     - 0 ps or more
+     - +8.4 ps (FF)
+     - +7.6 ps (FF)
+   * - Setup slack in ``shift`` at 10 ns
+     - 0 ps or more
+     - +4,766 ps
+     - +4,728 ps
+   * - Throughput of the workload run
+     - clock x 32 / 128
+     - 265.625 Mpixel/s
+     - 300.0 Mpixel/s
+   * - Latency with the output ready, RTL and both netlists
+     - exactly 13 cycles
+     - 13 (12.23 ns)
+     - 13 (10.83 ns)
+   * - Standard cells
+     - about 48,000 (estimate)
+     - 39,591, 3.5% SLVT
+     - 42,884, 8.5% SLVT
+   * - Hold buffers (flow report)
+     -
+     - 1,325
+     - 1,994
+   * - Flops behind clock gates
+     - 90% or more
+     - 98.8%
+     - 98.8%
+   * - Idle standard-cell power at SS
+     - 15% of full load or less
+     - 6.5% (1.611 of 24.825 mW)
+     - 6.8% (1.943 of 28.386 mW)
+   * - Static IR drop, ``VDD``
+     - 3% or less
+     - 1.39% (estimate)
+     - 1.57% (estimate)
+   * - Port register skew at SS
+     - 5% of the period or less
+     - 14.2 ps
+     - 19.3 ps
+   * - Line and branch coverage
+     - 90%
+     - 100% and 99.8%
+     - 100% and 99.8%
+   * - Mutants caught, all modules and control logic
+     - 85% and 70%
+     - 90% and 95%
+     - 90% and 95%
+   * - Planted faults caught
+     - all
+     - 4 of 4
+     - 11 of 11
+
+The worst setup path of 2.0 runs from ``m_axis_rpt_tready`` into the
+report FIFO's count (+24.5 ps), and the worst hold path is a scan link
+into ``monitor.rpt_data`` (+7.6 ps at FF). The integration notes give the
+port arcs and the power at every corner.
+
+What was judged
+---------------
+
+The release run judged the grade with every check of the sign-off
+command, among them the bench on RTL and both netlists at 833 ps,
+coverage, mutants, equivalence, setup and hold in both modes at SS, TT and
+FF, the electrical limits and port buffers, DRC on one draw of 65 windows,
+LVS against the cells' pins, IR drop and the frozen ports, pins, pin order
+and outline. The project's own checks ran on the grade's final netlist, and
+the flow's proof of that netlist against the grade's RTL passed. Eleven
+planted faults were caught: the four of release 1.1, four of the own
+checks, and three of the grade's review (the layout of 941 ps timed at
+833 ps, the group stage without SLVT, and the buffer at
+``m_axis_rpt_tready`` taken out). Nine more DRC draws on the grade's layout
+passed (run r10).
+
+What was not judged
+-------------------
+
+Everything listed for releases 1.0 and 1.1 below holds for 2.0, and in
+addition:
+
+* The ten DRC draws together took 196 of the 322 windows. Of the windows
+  over the channels between the SRAMs 43 of 77 were not drawn, and of
+  those over the SRAMs 71 of 92 (run r10).
+* The hold buffers on the SRAM paths grew from 564 to 878. They are legal
+  and timed, but they cost area and power, and release 2.0 does not remove
+  them (run r10 gives their cause).
+* Timing and power through the SRAMs rest on their abstract models, so the
+  grade's SRAM read paths and its SRAM power are estimates, as in 1.0.
+* The sign-off's RTL comparison leaves 554 of 37,982 compare points to
+  random simulation. The flow's proof covers them.
+
+Known limitations
+-----------------
+
+* The RTL fallbacks of the timing plan (block specification, Release 2.0)
+  are documented, not built. A later grade that needs them changes the RTL
+  and leaves the 1.0 and 1.1 RTL as they are.
+* Mutants 4, 12, 27 and 100 survive as in 1.1.
+
 Release 1.1
 ===========
 

@@ -9,7 +9,8 @@ are estimated from placement, so those figures are estimates. A routed run
 gives the sign-off command's figures from the extracted layout, with hold at
 the worse of SS and FF. ``runs/signoff.csv`` holds the figures that the
 last recorded sign-off run of each configuration wrote (r06 for
-``dismon``, r07 for ``dismon_recovery``).
+``dismon``, r07 for ``dismon_recovery``, r09 for ``dismon_1200``). Runs
+r09 and r10 are at the grade's period of 833 ps, the others at 941 ps.
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +123,39 @@ last recorded sign-off run of each configuration wrote (r06 for
      - 7,620
      - 39,591
      - `r07 <r07-eco-release-1-1.rst>`_
+   * - r08
+     - 96cb013 (record)
+     - 32
+     - no new layout: ten DRC draws on the ECO layout of r07 (each passed), and the flow's timing against the sign-off's on r07
+     - as r07
+     - 0
+     - as r07
+     - as r07
+     - 0
+     - 7,620
+     - 39,591
+     - `r08 <r08-eco-drc-and-timing-correlation.rst>`_
+   * - r09
+     - c8211db, e2eba8d, e837553 (layouts), 96cb013 (sign-off)
+     - 32
+     - the 1.2 GHz grade of release 2.0 in three layouts, GDS, whole sign-off of the third (SIGNOFF PASS, recorded)
+     - +24.5
+     - 0
+     - +7.6
+     - 5 tracks on 5 edges at the last global-route iteration, none short
+     - 0
+     - 7,902
+     - 42,884
+     - `r09 <r09-grade-1200.rst>`_
+   * - r10
+     - 1e56f89 (release run), 31ed192 (earlier release run)
+     - 32
+     - release run of 1.0, 1.1 and 2.0 from a clean checkout (SIGNOFF PASS with --release for all three), ten DRC draws on the grade's layout, release 2.0
+     - +24.5
+     - 0
+     - +7.6
+     - as r09
+     - 0
+     - 7,902
+     - 42,884
+     - `r10 <r10-release-2-0.rst>`_
