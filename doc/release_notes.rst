@@ -10,11 +10,9 @@ and cases of release 1.1, synthesized and laid out again for a clock of
 833 ps in the outline, pins and pin order of release 1.0, so that it takes
 the place of 1.0 or 1.1 in the SoC floorplan. It is runs r09 (the layout
 and its sign-off) and r10 (the release). ``make signoff
-SIGNOFF_FLAGS=--release`` from a clean checkout of commit 31ed192 rebuilt
+SIGNOFF_FLAGS=--release`` from a clean checkout of commit 1e56f89 rebuilt
 releases 1.0, 1.1 and 2.0 and signed all three off with ``SIGNOFF PASS``
-and nothing pending. The release run of commit 1e56f89, which adds a
-planted fault and the power check at 833 ps, had not finished when this
-was written.
+and nothing pending, and the project's own checks passed for all three.
 
 What changed
 ------------

@@ -358,3 +358,304 @@ What would remove them, at their cause:
 None of these was tried in a layout, and release 2.0 keeps its buffers.
 The SRAM figures rest on the one typical fakeram model, used at every
 corner.
+
+Release runs
+============
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a clean clone of commit
+1e56f89, the commit that carries the grade's final configuration (the G4
+fault and the power check at 833 ps), with an empty build folder at
+4 threads. It started at 15:17 and ended at 17:54 UTC, 157 minutes, with
+the DRC draws, the CI run and the hold analysis sharing the machine for
+most of it. Every configuration gave ``SIGNOFF PASS`` with the release
+bars and nothing pending, and the project's own checks and each release's
+proof of its final netlist against its RTL passed. The check lines of the
+three configurations (``dismon`` is release 1.0, ``dismon_recovery``
+release 1.1, ``dismon_1200`` release 2.0), taken from the run's log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``dismon``
+     - ``dismon_recovery``
+     - ``dismon_1200``
+   * - lock
+     - PASS 3/3
+     - PASS 2/2
+     - PASS 3/3
+   * - frozen
+     - N/A
+     - PASS 7/7
+     - PASS 4/4
+   * - rebuilt
+     - PASS 9/9
+     - PASS 9/9
+     - PASS 9/9
+   * - antenna
+     - N/A
+     - N/A
+     - N/A
+   * - size
+     - PASS 2/2
+     - PASS 2/2
+     - PASS 2/2
+   * - structure
+     - PASS 7/7
+     - PASS 7/7
+     - PASS 7/7
+   * - design
+     - PASS 14/14
+     - PASS 14/14
+     - PASS 14/14
+   * - placement
+     - PASS 4/4
+     - PASS 4/4
+     - PASS 4/4
+   * - lvs
+     - PASS 7/7
+     - PASS 7/7
+     - PASS 7/7
+   * - electrical
+     - PASS 13/13
+     - PASS 13/13
+     - PASS 13/13
+   * - parasitics
+     - PASS 3/3
+     - PASS 3/3
+     - PASS 3/3
+   * - corners
+     - PASS 11/11
+     - PASS 11/11
+     - PASS 11/11
+   * - slack
+     - PASS 36/36
+     - PASS 36/36
+     - PASS 36/36
+   * - equiv
+     - PASS 6/6
+     - PASS 6/6
+     - PASS 6/6
+   * - crossings
+     - PASS 2/2
+     - PASS 2/2
+     - PASS 2/2
+   * - grid
+     - PASS 7/7
+     - PASS 7/7
+     - PASS 7/7
+   * - exceptions
+     - PASS 3/3
+     - PASS 3/3
+     - PASS 3/3
+   * - constrained
+     - PASS 19/19
+     - PASS 19/19
+     - PASS 19/19
+   * - clocks
+     - PASS 10/10
+     - PASS 10/10
+     - PASS 10/10
+   * - sdc
+     - PASS 20/20
+     - PASS 20/20
+     - PASS 20/20
+   * - coverage
+     - PASS 3/3
+     - PASS 3/3
+     - PASS 3/3
+   * - macros
+     - PASS 11/11
+     - PASS 11/11
+     - PASS 11/11
+   * - power
+     - PASS 3/3
+     - PASS 3/3
+     - PASS 3/3
+   * - bench
+     - PASS 15/15
+     - PASS 15/15
+     - PASS 15/15
+   * - routing
+     - PASS 6/6
+     - PASS 6/6
+     - PASS 6/6
+   * - ir
+     - PASS 2/2
+     - PASS 2/2
+     - PASS 2/2
+   * - gatesim
+     - PASS 24/24
+     - PASS 24/24
+     - PASS 24/24
+   * - drc
+     - PASS 3/3
+     - PASS 3/3
+     - PASS 3/3
+   * - mutants
+     - PASS 2/2
+     - PASS 2/2
+     - PASS 2/2
+   * - rtl
+     - PASS 7/7
+     - PASS 7/7
+     - PASS 7/7
+   * - levels
+     - N/A
+     - N/A
+     - N/A
+   * - goals
+     - PASS 4/4
+     - PASS 9/9
+     - PASS 4/4
+   * - faults
+     - PASS 21/21
+     - PASS 4/4
+     - PASS 11/11
+   * - record
+     - PASS 21/21
+     - PASS 21/21
+     - PASS 22/22
+   * - check-xprop rtl
+     - PASS
+     - PASS
+     - PASS
+   * - check-xprop netlist
+     - PASS
+     - PASS
+     - PASS
+   * - check-scan
+     - PASS
+     - PASS
+     - PASS
+   * - check-gating
+     - PASS
+     - PASS
+     - PASS
+   * - check-vt
+     - PASS
+     - PASS
+     - PASS
+   * - check-utilisation
+     - PASS
+     - PASS
+     - PASS
+   * - check-power
+     - PASS
+     - PASS
+     - PASS
+   * - own checks
+     - passed
+     - passed
+     - passed
+   * - check-xprop-whole rtl
+     - not run for this release
+     - PASS
+     - PASS
+   * - check-xprop-whole netlist
+     - not run for this release
+     - PASS
+     - PASS
+   * - check_floorplan
+     - not run for this release
+     - passes
+     - passes
+
+.. code-block:: text
+
+   SIGNOFF PASS dismon: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS dismon_recovery: 32 passed; not applicable: antenna, levels
+   PASS  faults       11 of 11 items passed, 1416 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS dismon_1200: 32 passed; not applicable: antenna, levels
+   PASS check-power: idle standard-cell power 6.8% of full load, at most 15% (1.943 against
+     28.386 mW; SS corner, extracted parasitics, clock 0.833 ns)
+
+The grade's figures equal those of run r09:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``dismon_1200``)
+     - r09 (commit 96cb013)
+     - release run of 1e56f89
+   * - setup slack, SS
+     - +24.462 ps
+     - +24.462 ps
+   * - hold slack, FF
+     - +7.629 ps
+     - +7.629 ps
+   * - throughput at 1.2 GHz
+     - 300 Mpixel/s
+     - 300 Mpixel/s
+   * - latency, RTL and both netlists
+     - 13 cycles
+     - 13 cycles
+   * - synthesized cells, cell area
+     - 36,310, 7,901.6 um2
+     - 36,310, 7,901.6 um2
+   * - wire length
+     - 397.07 mm
+     - 397.07 mm
+   * - workload power at TT (sign-off)
+     - 79.635 mW
+     - 79.635 mW
+   * - idle standard-cell power at SS (own check)
+     - 7.6%, workload at 941 ps
+     - 6.8%, workload at 833 ps
+
+The figures of releases 1.0 and 1.1 are those of runs r06 and r07 (setup
++59.9 and +57.1 ps at SS, hold +8.4 ps at FF), and their own power checks
+now name their clock of 0.941 ns.
+
+An earlier release run, on a clean clone of commit 31ed192 before the G4
+fault and the change to the power check, also gave ``SIGNOFF PASS`` for
+all three configurations with the own checks passed, in 118 minutes
+(11:14 to 13:12 UTC), with the grade's faults check at 10 of 10:
+
+.. code-block:: text
+
+   SIGNOFF PASS dismon: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS dismon_recovery: 32 passed; not applicable: antenna, levels
+   PASS  faults       10 of 10 items passed, 1020 s
+   SIGNOFF PASS dismon_1200: 32 passed; not applicable: antenna, levels
+   PASS check-power: idle standard-cell power 7.6% of full load, at most 15% (1.927 against
+     25.310 mW; SS corner, extracted parasitics)
+
+Not checked
+===========
+
+The DRC windows over the SRAMs and most channels between them were not
+drawn. The removal of the SRAM hold buffers was estimated, not tried in a
+layout. The sign-off's rtl check leaves 554 of 37,982 compare points to
+random simulation, as in r09.
+
+CI
+==
+
+``.ci/run`` on a clean clone of commit 4b07a18 with an empty ``HOME``
+passed in 1,129 s (18.8 minutes) at 4 threads, while the release run below
+and the last DRC draw shared the machine's 15 cores. It ran the source
+checks of release 1.0 (mutants 442 s), the flow through global placement,
+the floorplan check, the proof of the placed netlist (equivalent), the
+early sign-off of the placed DEF, the source checks of release 1.1
+(mutants 456 s) and the grade's synthesis with its early sign-off:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 442 s
+   check_floorplan: build/flow/place/dismon.def passes
+   SIGNOFF PARTIAL dismon (not signed off): 4 passed; not applicable: lock; ...
+   PASS  mutants      2 of 2 items passed, 456 s
+   SIGNOFF PARTIAL dismon_recovery (not signed off): 4 passed; not applicable: lock; ...
+   N/A   placement    a netlist has no taps to judge
+   PASS  sdc          20 of 20 items passed, 51 s
+   SIGNOFF PARTIAL dismon_1200 (not signed off): 3 passed; not applicable: lock, placement; ...
+
+The lock check is N/A there because no locked copy lies beside a clone,
+and the early sign-off of the grade runs on its synthesized netlist, which
+has no taps. The CI run of the landing before this work took 998 s. The
+two mutant runs are most of the time, so CI stays within its 20 minutes
+with little to spare, and the grade's own bench checks are left to
+``make signoff``, since they repeat release 1.1's sources at another
+period.
