@@ -6,7 +6,7 @@ Run r09 signed off the 1.2 GHz grade. This record adds what its release
 still lacked: a planted fault for review finding G4, ten DRC draws on the
 grade's layout, standard-cell power with the workload timed at 833 ps, an
 analysis of the hold buffers on the SRAM paths, and the release runs. The
-layout is r09's, rebuilt identically by the release run. Nothing in it
+layout is r09's, which the release run rebuilt with the same figures and views. Nothing in it
 changed.
 
 .. image:: r09-grade-routed.png
