@@ -656,7 +656,9 @@ early sign-off of the placed DEF, the source checks of release 1.1
    PASS  sdc          20 of 20 items passed, 51 s
    SIGNOFF PARTIAL dismon_1200 (not signed off): 3 passed; not applicable: lock, placement; ...
 
-The lock check is N/A there because no locked copy lies beside a clone,
+The same run on a clean clone of commit bc90e97, with the machine
+otherwise idle, passed in 953 s (15.9 minutes). The lock check is N/A
+there because no locked copy lies beside a clone,
 and the early sign-off of the grade runs on its synthesized netlist, which
 has no taps. The CI run of the landing before this work took 998 s. The
 two mutant runs are most of the time, so CI stays within its 20 minutes
