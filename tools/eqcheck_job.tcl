@@ -18,6 +18,10 @@ foreach kind {AO INVBUF OA SEQ SIMPLE} { lappend cell_libs [lindex [lsort [glob 
 foreach kind {AO INVBUF OA SIMPLE} { lappend cell_libs [lindex [lsort [glob $lib_dir/asap7sc7p5t_${kind}_SLVT_SS_nldm_*]] 0] }
 set macro_libs [list $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_256x32.lib]
 
+# A layout whose power was recovered also holds RVT logic, which only the netlist side reads.
+set netlist_only_libs {}
+foreach kind {AO INVBUF OA SIMPLE} { lappend netlist_only_libs [lindex [lsort [glob $lib_dir/asap7sc7p5t_${kind}_RVT_SS_nldm_*]] 0] }
+
 # Reference from the RTL, without the scan outputs. The SRAMs are library cells on both
 # sides, so they are compared at their pins.
 set libs [concat $cell_libs $macro_libs]
@@ -61,7 +65,7 @@ puts $job "  - 'in/ref.v'"
 puts $job "  - 'in/net.v'"
 puts $job "verilog_design1_top: 'dismon'"
 puts $job "verilog_design2_top: 'dismon'"
-puts $job "liberty_files: \[[join [lmap lib $libs { string cat ' $lib ' }] {, }]\]"
+puts $job "liberty_files: \[[join [lmap lib [concat $libs $netlist_only_libs] { string cat ' $lib ' }] {, }]\]"
 puts $job "mode: replace"
 puts $job "golden_x: $golden_x"
 puts $job "coarse_cells: true"

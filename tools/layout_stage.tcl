@@ -12,6 +12,7 @@ check_run [dict get {
   route {clocked timed power_grid placement routed route_violations}
   final {clocked timed power_grid placement routed route_violations}
   eco {clocked timed power_grid placement routed route_violations}
+  recover {clocked timed power_grid placement routed route_violations}
   functional_eco {clocked timed power_grid placement routed route_violations}
   handoff {clocked timed}
   handoff_sdc {clocked timed}
