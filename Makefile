@@ -196,3 +196,4 @@ figures: $(CELL_MODELS)
 include scripts/mutant_proofs.mk
 include eco/recovery/eco.mk
 include grade1200/grade.mk
+include grade1200_lp/grade_lp.mk

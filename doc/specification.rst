@@ -1408,3 +1408,108 @@ extraction, which leaves 6 ps or more at sign-off. The hold margin stays at
 the 4 to 6 ps by which a top's flat timing reads a block's hold worse, so
 the grade's hold is judged at sign-off, where r09 has +7.6 ps at FF. The
 comparison was made again on the grade's own layout (run r09).
+
+Release 2.1, the grade's recovery release
+=========================================
+
+Release 2.1 is release 2.0 laid out again with its hold buffers removed at
+their cause, its power recovered where timing has slack, and a pool of
+spare cells for later metal-only ECOs. The function (RTL, bench and cases
+of release 1.1), the period of 833 ps, every target of release 2.0, and
+release 1.0's outline, ports, pins and pin order stay as they are. The one
+new target is the workload's power at TT, which must not exceed release
+2.0's: at most 79.6 mW against 79.64 mW in run r09. The changes live in
+``grade1200_lp/`` and are applied by the build to a copy of the grade's
+sources.
+
+Plan
+----
+
+Release 2.0's layout has 1,994 hold buffers against 1,325 in release 1.1.
+Of these, 878 sit on the paths into the SRAMs, and run r10 found two
+causes for them. The faster register tree clocks the registers that launch
+into the SRAMs (the front ends' ``line_word``, the histogram's port and bump
+registers) as early as the SRAMs themselves at FF, while hold into a
+fakeram pin needs 50 ps. On top of that, the clock-tree stage estimates each
+SRAM's clock wire at 73 ps at FF, against 35 ps once it is routed, because
+the estimate takes M5 for a wire that the router runs over the macro on
+M7. Hold repair at that stage therefore sees each SRAM about 35 ps later
+than it is, and sizes the chains for that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 20 22 18
+
+   * - Means
+     - What it removes
+     - Expected (from r10)
+     - Risk
+     - Judged by
+   * - Hold into the SRAMs is not repaired at the clock-tree stage but at
+       global route, whose estimate follows the routes (37 ps for the same
+       wire, against 35 extracted)
+     - The chains sized for an SRAM clock 35 ps later than it is
+     - About 550 of the 878 SRAM buffers go (328 needed on the final
+       parasitics)
+     - More buffers placed late, at the foot of the SRAM channels, where
+       global route must still close
+     - Hold buffers by class after the tree, global route and final; the
+       estimate against the extraction at the SRAM clock pins
+   * - Each SRAM's clock buffer is sized at global route, from BUFx4 up to
+       BUFx16f, until the SRAM is clocked 25 ps ahead of the mean of its
+       own launching registers at FF
+     - The buffers that stay because the SRAM and its launching registers
+       are clocked together
+     - 64 buffers left at 20 ps ahead, 9 at 30 ps (for the SRAM class)
+     - Read paths lose the lead on hold at FF (at least 138.7 ps in r10);
+       setup into the SRAMs loses it at SS (at least 388.8 ps); the larger
+       buffer loads the net that also feeds the front-end registers, which
+       moves them and the port registers among them
+     - The clock arrivals at every SRAM and its launching registers at SS
+       and FF; the worst read-path hold at FF; port-register skew; the
+       sign-off's hold and port budgets
+   * - Power recovery on the routed database: logic cells move from SLVT to
+       LVT and from LVT to RVT where the routed setup slack allows, as
+       swaps of the same footprint, so that no wire changes
+     - Leakage and some switching power of cells with slack
+     - Leakage down by half at every corner; the SLVT share under 8.5%
+     - Many paths end close to the margin, so the flow must keep 0 ps of
+       setup on its own extraction (6 to 17 ps worse than the sign-off's)
+       and 4 ps of hold; RVT cells are new to every check that reads
+       Liberty or cell models
+     - The sign-off's slack at SS and FF and its power at TT; SLVT share,
+       leakage and busy and idle power at SS, TT and FF beside release 2.0's
+   * - A pool of spare cells, placed before the clock tree and held against
+       repair
+     - Nothing; it lets a later ECO be metal-only
+     - A few hundred cells, about 1% of the cell area, and a small share of
+       leakage
+     - Spare flops on the clock add load to the tree and must not stop it;
+       the scan, gating and SLVT checks count cells that are not the
+       design's
+     - Count, area and leakage of the pool apart from the recovery
+       figures; the own checks with the spares set apart by name and
+       tie-off, and seen to fail on a spare wrongly counted
+
+The lead of 25 ps lies between r10's two estimates, and stays far from the
+read paths' hold, since a read path gains nothing from a later SRAM clock
+and the data leaves the macro after its clock-to-output. Each SRAM is aimed
+at its own launching registers at FF, where hold is judged, and no longer
+at the mean of all registers at SS. Latency added at the SRAM clock pins
+would work the other way (477 buffers at 10 ps later, r10's estimate).
+Where the strongest buffer still leaves an SRAM short of the lead, the
+rest is repaired at global route on the routed estimate. The clock-tree
+stage still hangs each SRAM on the level of its gated tree nearest the
+registers' mean at SS, as in release 2.0.
+
+The recovery keeps the flow's margins (10 ps of setup before routing, 0 ps
+after, 4 ps of hold, Flow margins against the sign-off). A swap to a
+slower cell only adds delay, so hold can only gain. Clock cells, flops,
+clock gates, held port buffers and the spare cells keep their cells.
+Downsizing changes a cell's footprint in this kit, and so its wires; it
+is judged after the swaps on what they leave.
+
+The planted faults are those of release 2.0 that apply, and one for each
+serious finding of the review. Among them, the SRAMs clocked as in release
+2.0 (each clock buffer back to BUFx4) over release 2.1's hold repair must
+fail hold at FF.
