@@ -7,7 +7,7 @@ START_DEF ?= $(FLOW)/scan/dismon.def
 XPROP_CASE ?= widths
 CHECK_RTL := models/ICGx2_ASAP7_75t_L.sv models/fakeram_256x128.sv models/fakeram7_256x32.sv $(RTL_FILES)
 KIT_CELLS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v $(PLATFORM_DIR)/verilog/stdcell/empty.v)
-CELL_MODELS := $(CHECKS)/cells/asap7_L.v $(CHECKS)/cells/asap7_SL.v
+CELL_MODELS := $(CHECKS)/cells/asap7_L.v $(CHECKS)/cells/asap7_SL.v $(CHECKS)/cells/asap7_R.v
 NETLIST_SOURCES := $(CELL_MODELS) models/fakeram_256x128.sv models/fakeram7_256x32.sv
 
 .PHONY: own-checks check-xprop check-xprop-whole check-scan check-gating check-vt check-utilisation check-power
@@ -21,7 +21,7 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
 # The kit models only the RVT cells, and the LVT and SLVT cells behave the same, so they are
-# simulated from renamed copies.
+# simulated from renamed copies (the RVT copy is the kit's own).
 $(CELL_MODELS): $(KIT_CELLS)
 	@test -n "$(KIT_CELLS)" || (echo "FAIL: no cell models under $(PLATFORM_DIR)/verilog/stdcell"; exit 1)
 	mkdir -p $(@D)

@@ -12,6 +12,7 @@ suppress_message STA 1212
 foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_LVT_${corner}_nldm_2*]] { read_liberty $lib }
 foreach kind {AO INVBUF OA SIMPLE} {
   read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${kind}_SLVT_${corner}_nldm_2*]] 0]
+  read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${kind}_RVT_${corner}_nldm_2*]] 0]
 }
 foreach macro $macro_names { read_liberty $lib_dir/$macro.lib }
 

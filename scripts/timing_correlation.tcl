@@ -13,7 +13,7 @@ foreach lef $cell_lefs { read_lef $lef }
 foreach macro $macro_names { read_lef $platform/lef/$macro.lef }
 
 set tag $::env(CORNER)
-foreach vt {LVT SLVT} {
+foreach vt {LVT SLVT RVT} {
   foreach kind {AO INVBUF OA SEQ SIMPLE} {
     set lib [lindex [lsort [glob $lib_dir/asap7sc7p5t_${kind}_${vt}_${tag}_nldm_2*]] 0]
     if {$kind eq "SEQ" && [info exists ::env(SEQ_DIR)]} {
