@@ -8,7 +8,7 @@ LP_CONFIG := signoff/dismon_1200_lp.toml
 LP_FLOW := $(abspath $(LP_DIR))
 LP_CHECKS := $(LP_FLOW)/checks
 
-.PHONY: grade-lp-source grade-lp-synth grade-lp-early grade-lp-layout grade-lp-equivalence grade-lp-checks \
+.PHONY: grade-lp-source grade-lp-ci grade-lp-synth grade-lp-early grade-lp-layout grade-lp-equivalence grade-lp-checks \
   grade-lp-handoff grade-lp-handoff-views grade-lp-signoff grade-lp-figures
 
 # Release 2.0's copy with 2.1's flow changes on top
@@ -30,6 +30,9 @@ LP_MAKE = PINS_DEF=$(abspath $(FLOW))/final/dismon.def \
 
 grade-lp-synth: $(LP_DIR)/design.json
 	$(LP_MAKE) $(LP_FLOW)/synth/dismon.v
+
+# CI: release 2.1's early sign-off on its synthesized netlist
+grade-lp-ci: grade-lp-early
 
 grade-lp-early: grade-lp-synth
 	signoff run $(LP_CONFIG) --early $(LP_DIR)/synth/dismon.v
