@@ -1144,9 +1144,9 @@ Timing plan
 -----------
 
 The period loses 108 ps, and so does every port path, because the budgets
-are absolute. We take the worst setup slack at SS of every endpoint group
+are absolute. The table takes the worst setup slack at SS of every endpoint group
 (registers of one name) from the sign-off of release 1.0 (run r06) and of
-release 1.1 (run r07) and subtract 108 ps. That is what the group would have
+release 1.1 (run r07) less 108 ps. That is what the group would have
 at 833 ps if nothing changed. The table holds every group under 128 ps in
 either run, so under +20 ps at 833 ps, and the grade's own sign-off figure
 (run r09). The root clock gates' own enables had +454.7 ps in r06 and have
@@ -1343,7 +1343,7 @@ The costs, estimated from run r06 at SS:
    * - hold
      - Hold does not depend on the period. SLVT swaps go onto long paths,
        and the short paths that hold repair buffers (scan links, shift
-       registers, SRAM inputs) keep their cells, so we expect about the 1,300
+       registers, SRAM inputs) keep their cells, so the estimate is about the 1,300
        hold buffers of release 1.0.
    * - area
      - Sizing and SLVT swaps add a few percent of cell area. Cell area was
@@ -1371,9 +1371,10 @@ Flow margins against the sign-off
 
 The flow's extraction and the sign-off's are different engines on the same
 rules file (run record r08), and on the layout of run r07 the flow's gives 9% more
-capacitance (67.7 against 62.1 pF over all nets). We timed the worst 25
-setup endpoints at SS and the worst 25 hold endpoints at FF of run r07 in
-one-corner sessions on both extractions and both sets of libraries. With the
+capacitance (67.7 against 62.1 pF over all nets). The worst 25
+setup endpoints at SS and the worst 25 hold endpoints at FF of run r07 were
+timed in one-corner sessions on both extractions and both sets of libraries
+(run record r08). With the
 sign-off's extraction every slack equals the sign-off's to 0.1 ps, so
 libraries, derates, clock reconvergence (24.3 ps on the worst path) and the
 constraints agree. The whole gap is the extraction, plus 4.5 ps from the

@@ -1018,8 +1018,8 @@ widths, each at the first new stream:
    test=widths: report 37: expected 00c0fa3d821d71000, got 00c0023d821d71000 (tlast tdata)
    at cycle 251405: 62783 of 81787 input beats accepted, 11128 disparity words and 37 reports taken
 
-To see that each of the later streams fails on its own, we ran copies of the
-two cases with the streams before it taken out. The line cut after 64 pixels
+To see that each of the later streams fails on its own, copies of the two
+cases were run with the streams before it taken out. The line cut after 64 pixels
 of input line 0 stopped the input ("watchdog: no transfer for 10000
 cycles"). The 64-pixel line before a packet failed at its next frame's
 report. The 2248-pixel line failed at the word of column 2047 ("expected

@@ -13,7 +13,7 @@ DRC draws over the new cells
 
 The sign-off checks DRC on a draw of 65 of the die's 322 windows (a grid of
 23 x 14 windows of 9.61 x 9.95 um), and the ECO's whole sign-off ran only the
-default draw. We ran the drc item alone on the ECO's configuration with the
+default draw. The drc item was run alone on the ECO's configuration with the
 default draw and ``--seed 2`` to ``10``, the same draws as for r06
 (``signoff run signoff/dismon_recovery.toml --only drc -j 3 --seed N --out
 ...``, three at a time). Every draw passed:
@@ -79,8 +79,8 @@ the ten draws took the same windows.
 Flow timing against the sign-off
 ================================
 
-We timed the worst 25 setup endpoints at SS and the worst 25 hold endpoints
-at FF of r07's sign-off in one-corner sessions of our own
+The worst 25 setup endpoints at SS and the worst 25 hold endpoints at FF
+of r07's sign-off were timed in one-corner sessions of the project's own
 (``scripts/timing_correlation.tcl``, run with OpenROAD from the project's
 root), once with the flow's SPEF (``build/eco/final/dismon.spef``) and once
 with the sign-off's (``parasitics/SS.spef`` and ``FF.spef`` of its run):

@@ -94,8 +94,8 @@ DRC draws on the grade's layout
 ===============================
 
 The sign-off checks DRC on a draw of 65 of the die's 322 windows (23 x 14
-windows of 9.61 x 9.95 um), and run r09 ran the default draw only. We ran
-the drc check alone on the grade's configuration with the default draw and
+windows of 9.61 x 9.95 um), and run r09 ran the default draw only. The
+drc check was run alone on the grade's configuration with the default draw and
 ``--seed 2`` to ``10``, the draws that run r06 ran on release 1.0 (``signoff
 run signoff/dismon_1200.toml --only drc -j 3 --seed N --out ...``, three at
 a time). Every draw passed:
@@ -235,7 +235,7 @@ Hold buffers on the SRAM paths
 ==============================
 
 The grade has 1,994 hold buffers against 1,325 in release 1.1, and the
-SRAM class grew from 564 to 878. We timed them with
+SRAM class grew from 564 to 878. They were timed with
 ``scripts/sram_hold_paths.tcl`` on both final DEFs, one corner a session,
 with each sign-off's extraction (``CORNER``, ``DESIGN_DEF``, ``SPEF``,
 ``SDC`` and ``OUT`` set for each run). Every one of them sits on a path
