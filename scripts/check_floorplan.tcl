@@ -187,8 +187,27 @@ proc next_stage {net} {
   return ""
 }
 
+# Spare flops stay off the chains: named spare_, with D, SE and SI driven by tie cells.
+proc is_spare_flop {inst} {
+  if {![string match spare_* [$inst getName]]} { return 0 }
+  foreach pin {D SE SI} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} { return 0 }
+    set tied 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} { set tied 1 }
+    }
+    if {!$tied} { return 0 }
+  }
+  return 1
+}
+
 set scan_flops 0
-foreach inst [$block getInsts] { if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops } }
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[is_spare_flop $inst]} { incr spare_flops } else { incr scan_flops }
+}
 set lengths {}
 set stitched 0
 set latches 0
@@ -211,7 +230,7 @@ set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$len
 if {$stitched != $scan_flops} { fail "chains hold $stitched of $scan_flops scan flops" }
 if {$spread > 0.02 * [tcl::mathfunc::max {*}$lengths]} { fail "chain lengths differ by $spread: $lengths" }
 if {$stitched == $scan_flops && $spread <= 0.02 * [tcl::mathfunc::max {*}$lengths]} {
-  pass "$scan_chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, $latches lockup latches"
+  pass "$scan_chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, $latches lockup latches, $spare_flops spare flops apart"
 }
 
 if {[llength $failures]} {

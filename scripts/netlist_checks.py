@@ -83,10 +83,53 @@ def kind(master):
         return "macro"
     for prefix, label in (("SDF", "scan_flop"), ("DFF", "flop"), ("DLL", "latch"), ("DHL", "latch"),
                           ("ICG", "clock_gate"), ("INV", "inverter"), ("BUF", "buffer"), ("HB", "buffer"),
+                          ("TIE", "tie"),
                           ("TAPCELL", "physical"), ("FILLER", "physical"), ("DECAP", "physical")):
         if master.startswith(prefix):
             return label
     return "logic"
+
+
+# Spare cells
+
+SPARE_RULE = "name begins with spare_, every input but CLK tied"
+
+
+# Spare cells hold no state and no function of the design, so the checks count them apart. An
+# ECO that takes a spare flop into use must rename it, or the scan and gating checks fail on it.
+def loose_inputs(netlist, instance):
+    master, pins = netlist.instances[instance]
+    required = {"scan_flop": {"D", "SE", "SI"}, "flop": {"D"}}.get(kind(master), set())
+    inputs = (set(pins) | required) - OUTPUT_PINS - {"CLK"}
+    return sorted(pin for pin in inputs if not tied(netlist, netlist.pin_net(instance, pin)))
+
+
+def spare_cells(netlist):
+    return [instance for instance in netlist.instances
+            if instance.startswith("spare_") and not loose_inputs(netlist, instance)]
+
+
+def spare_flops(netlist):
+    spares = []
+    faults = []
+    for instance, (master, _) in netlist.instances.items():
+        if not instance.startswith("spare_") or kind(master) not in ("scan_flop", "flop"):
+            continue
+        loose = loose_inputs(netlist, instance)
+        if loose:
+            faults.append(f"spare flop {instance} has {', '.join(loose)} not tied")
+        else:
+            spares.append(instance)
+    return spares, faults
+
+
+def tied(netlist, net):
+    if net is None:
+        return False
+    if re.fullmatch(r"\d+'[bh][01]", net):
+        return True
+    driver = netlist.drivers.get(net)
+    return driver is not None and kind(netlist.master(driver[0])) == "tie"
 
 
 # Scan chains
@@ -145,6 +188,8 @@ def trace_chains(netlist, report):
                 failures.append(f"chain {chain} reaches {name} a second time (first on chain {on_chain[name]})")
                 break
             on_chain[name] = chain
+            if name.startswith("spare_"):
+                failures.append(f"chain {chain} passes through spare flop {name}")
             if label == "flop":
                 flops += 1
                 inversions += 1
@@ -160,8 +205,11 @@ def trace_chains(netlist, report):
             ended = None
         chains.append((chain, flops, latches, repeaters, inversions % 2, ended is not None))
 
-    scan_flops = [i for i, (master, _) in netlist.instances.items() if kind(master) == "scan_flop"]
-    plain_flops = [i for i, (master, _) in netlist.instances.items() if kind(master) == "flop"]
+    spares, spare_faults = spare_flops(netlist)
+    failures.extend(spare_faults)
+    apart = set(spares) - set(on_chain)
+    scan_flops = [i for i, (master, _) in netlist.instances.items() if kind(master) == "scan_flop" and i not in apart]
+    plain_flops = [i for i, (master, _) in netlist.instances.items() if kind(master) == "flop" and i not in apart]
     off_chain = [i for i in scan_flops if i not in on_chain]
     for instance in off_chain[:10]:
         failures.append(f"scan flop {instance} is on no chain")
@@ -177,15 +225,15 @@ def trace_chains(netlist, report):
         for chain, flops, latches, repeaters, parity, complete in chains:
             handle.write(f"{chain:>5} {flops:>6} {latches:>7} {repeaters:>9} {parity:>8} {'yes' if complete else 'no':>8}\n")
         handle.write(f"scan flops {len(scan_flops)}, on chains {len(scan_flops) - len(off_chain)}, "
-                     f"other flops {len(plain_flops)}\n")
+                     f"other flops {len(plain_flops)}, spare flops set apart {len(apart)}\n")
         for failure in failures:
             handle.write(f"error: {failure}\n")
-    return chains, scan_flops, off_chain, plain_flops, failures
+    return chains, scan_flops, off_chain, plain_flops, apart, failures
 
 
 def command_scan(args):
     netlist = Netlist(args.netlist)
-    chains, scan_flops, off_chain, plain_flops, failures = trace_chains(netlist, args.report)
+    chains, scan_flops, off_chain, plain_flops, apart, failures = trace_chains(netlist, args.report)
     for failure in failures:
         print(f"error: {failure}")
     if not scan_flops:
@@ -198,7 +246,7 @@ def command_scan(args):
     print(f"chains {len(chains)}, flops per chain {min(lengths)} to {max(lengths)}, "
           f"lockup latches {sum(c[2] for c in chains)}, repeaters {sum(c[3] for c in chains)}, "
           f"scan flops on chains {len(scan_flops) - len(off_chain)} of {len(scan_flops)}, "
-          f"other flops {len(plain_flops)}")
+          f"other flops {len(plain_flops)}, spare flops set apart {len(apart)} ({SPARE_RULE})")
     return 1 if failures else 0
 
 
@@ -233,20 +281,22 @@ def clock_source(netlist, net, cache):
 
 def command_gating(args):
     netlist = Netlist(args.netlist)
+    spares, strange = spare_flops(netlist)
+    spares = set(spares)
     cache = {}
     flops = 0
     gated = 0
-    strange = []
     for instance, (master, pins) in netlist.instances.items():
         if kind(master) not in ("scan_flop", "flop"):
             continue
-        flops += 1
         clock = netlist.pin_net(instance, "CLK")
         source = clock_source(netlist, clock, cache) if clock else "no clock pin"
-        if source == "gate":
-            gated += 1
-        elif source != "port":
+        if source not in ("gate", "port"):
             strange.append(f"{instance}: clock from {source}")
+        if instance in spares:
+            continue
+        flops += 1
+        gated += source == "gate"
     for line in strange[:10]:
         print(f"error: {line}")
     if flops == 0:
@@ -254,7 +304,8 @@ def command_gating(args):
         return 1
     share = 100.0 * gated / flops
     verdict = "PASS" if share >= args.min_pct and not strange else "FAIL"
-    print(f"{verdict} check-gating: {gated} of {flops} flops behind a clock gate ({share:.1f}%, at least {args.min_pct:g}%)")
+    print(f"{verdict} check-gating: {gated} of {flops} flops behind a clock gate ({share:.1f}%, at least {args.min_pct:g}%), "
+          f"spare flops set apart {len(spares)} ({SPARE_RULE})")
     return 0 if verdict == "PASS" else 1
 
 
@@ -262,10 +313,11 @@ def command_gating(args):
 
 def command_vt(args):
     netlist = Netlist(args.netlist)
+    spares = set(spare_cells(netlist))
     cells = 0
     slvt = 0
-    for master, _ in netlist.instances.values():
-        if kind(master) in ("macro", "physical"):
+    for instance, (master, _) in netlist.instances.items():
+        if kind(master) in ("macro", "physical") or instance in spares:
             continue
         cells += 1
         slvt += master.endswith("_SL")
@@ -274,7 +326,8 @@ def command_vt(args):
         return 1
     share = 100.0 * slvt / cells
     verdict = "PASS" if share <= args.max_pct else "FAIL"
-    print(f"{verdict} check-vt: {slvt} of {cells} standard cells are SLVT ({share:.1f}%, at most {args.max_pct:g}%)")
+    print(f"{verdict} check-vt: {slvt} of {cells} standard cells are SLVT ({share:.1f}%, at most {args.max_pct:g}%), "
+          f"spare cells set apart {len(spares)} ({SPARE_RULE})")
     return 0 if verdict == "PASS" else 1
 
 

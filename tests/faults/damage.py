@@ -72,6 +72,34 @@ def command_tie(args):
     save(args.file, edit_instance(load(args.file), args.instance, change))
 
 
+def net_at(text, wanted, pin):
+    for match in STATEMENT.finditer(text):
+        if match.group(2) not in ("module", "input", "output", "wire", "inout") and instance_matches(bare(match.group(4)), wanted):
+            return pin_net(match.group(6), pin)
+    sys.exit(f"damage: no instance {wanted}")
+
+
+def set_pin(body, pin, net):
+    if re.search(r"\.%s\(" % pin, body):
+        return re.sub(r"\.%s\(\s*(\\\S+\s|[^()\s]+)?\s*\)" % pin, lambda match: f".{pin}({net})", body)
+    return body.rstrip() + f",\n    .{pin}({net})"
+
+
+def command_wire(args):
+    text = load(args.file)
+    net = net_at(text, args.source, args.source_pin)
+    save(args.file, edit_instance(text, args.instance, lambda master, body: (master, set_pin(body, args.pin, net))))
+
+
+# The spare flop takes the scan input of a chain flop, and the chain flop the spare's output.
+def command_chain(args):
+    text = load(args.file)
+    link = net_at(text, args.flop, "SI")
+    net = f"{args.spare}_chain"
+    text = edit_instance(text, args.spare, lambda master, body: (master, set_pin(set_pin(body, "SI", link), "QN", net)))
+    save(args.file, edit_instance(text, args.flop, lambda master, body: (master, set_pin(body, "SI", net))))
+
+
 def command_bypass(args):
     def change(master, body):
         return args.cell, f".A({pin_net(body, 'CLK')}),\n    .Y({pin_net(body, 'GCLK')})"
@@ -176,6 +204,16 @@ def main():
     tie.add_argument("instance")
     tie.add_argument("pin")
     tie.add_argument("value", choices=["0", "1"])
+    wire = commands.add_parser("wire", help="connect one pin of an instance to the net on a pin of another")
+    wire.add_argument("file")
+    wire.add_argument("instance")
+    wire.add_argument("pin")
+    wire.add_argument("source")
+    wire.add_argument("source_pin")
+    chain = commands.add_parser("chain", help="put a spare flop into a scan chain ahead of a chain flop")
+    chain.add_argument("file")
+    chain.add_argument("spare")
+    chain.add_argument("flop")
     bypass = commands.add_parser("bypass", help="replace a clock gate with a buffer")
     bypass.add_argument("file")
     bypass.add_argument("instance")
@@ -199,8 +237,8 @@ def main():
     rows.add_argument("file")
     rows.add_argument("count", type=int)
     args = parser.parse_args()
-    {"tie": command_tie, "bypass": command_bypass, "swap": command_swap, "slvt": command_slvt,
-     "turn": command_turn, "lanes": command_lanes, "rows": command_rows}[args.command](args)
+    {"tie": command_tie, "wire": command_wire, "chain": command_chain, "bypass": command_bypass, "swap": command_swap,
+     "slvt": command_slvt, "turn": command_turn, "lanes": command_lanes, "rows": command_rows}[args.command](args)
 
 
 if __name__ == "__main__":
