@@ -79,3 +79,19 @@ grade-lp-signoff: grade-lp-layout grade-lp-equivalence grade-lp-handoff
 
 grade-lp-check-%:
 	$(LP_MAKE) $(LP_CHECK_VARS) check-$*
+
+# Run after make grade-lp-signoff. Power at SS, TT and FF from the workload at the grade's clock,
+# then the figures of the sign-off, the final netlist, the scan check and the views.
+LP_FIGURES := $(LP_FLOW)/figures
+LP_CELL_MODELS := $(addprefix $(LP_CHECKS)/cells/,asap7_L.v asap7_SL.v asap7_R.v)
+grade-lp-figures:
+	mkdir -p $(LP_FIGURES)
+	$(LP_MAKE) $(LP_CHECK_VARS) $(LP_CELL_MODELS)
+	cd $(LP_SOURCE) && CELL_MODELS="$(LP_CELL_MODELS)" POWER_TOOL="$(CHECKER) -threads $(FIGURE_THREADS)" \
+	  SIM_THREADS=$(FIGURE_THREADS) POWER_PERIOD_NS=$(LP_PERIOD_NS) POWER_CORNERS="TT FF" \
+	  scripts/check_power.sh $(LP_FLOW)/final/dismon.v $(LP_FLOW)/final/dismon.def $(LP_FIGURES)/power \
+	  > $(LP_FIGURES)/power.log 2>&1 || (tail -5 $(LP_FIGURES)/power.log; exit 1)
+	python3 scripts/figures.py --signoff build/signoff/dismon_1200_lp --power $(LP_FIGURES)/power \
+	  --netlist $(LP_DIR)/final/dismon.v --chains $(LP_CHECKS)/scan/chains.txt \
+	  --clock $(LP_DIR)/final/clock_report.txt --views $(LP_DIR)/handoff > $(LP_FIGURES)/figures.txt
+	cat $(LP_FIGURES)/figures.txt

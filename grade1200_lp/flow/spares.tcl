@@ -1,36 +1,11 @@
 # Spare cells for metal-only ECOs, in clusters over the lane band, the control and the output unit
 
-# Clusters per region, whose units are named by the first part of instance names, and the
-# cells of one cluster: kind, master and count.
-if {![info exists spare_regions]} {
-  set spare_regions {
-    lane_band {lanes} 8
-    control {input_unit configuration} 4
-    output {output_unit monitor} 4
-  }
-}
-if {![info exists spare_cells]} {
-  set spare_cells {
-    nand NAND2x1_ASAP7_75t_L 2
-    nor NOR2x1_ASAP7_75t_L 2
-    and AND2x2_ASAP7_75t_L 1
-    or OR2x2_ASAP7_75t_L 1
-    xor XOR2x2_ASAP7_75t_L 1
-    mux AO22x1_ASAP7_75t_L 1
-    inv INVx2_ASAP7_75t_L 2
-    buf BUFx2_ASAP7_75t_L 1
-    flop SDFHx1_ASAP7_75t_L 2
-  }
-}
-set spare_tie TIELOx1_ASAP7_75t_L
-set spare_row_width 4.0
-
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 
 # masters
 set spare_masters {}
-foreach {kind name count} [concat $spare_cells [list tie $spare_tie 1]] {
+foreach {kind name number} [concat $spare_cells [list tie $spare_tie 1]] {
   foreach pattern $dont_use_cells {
     if {[string match $pattern $name]} { error "spare $kind cell $name is on the dont_use list ($pattern)" }
   }
@@ -123,8 +98,8 @@ foreach {region units count} $spare_regions {
         $inst setPlacementStatus PLACED
         set x [expr {$x + $width}]
 
-        # Repair may neither remove nor resize a spare. The flops stay free because the tree
-        # builder leaves a held sink off the tree.
+        # Repair may neither remove nor resize the spare gates and ties. The flops are left
+        # free as sinks of the tree builder.
         if {$kind ne "flop"} { set_dont_touch [get_cells [$inst getName]] }
         dict incr spare_count $kind
       }
