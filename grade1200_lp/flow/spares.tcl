@@ -59,8 +59,8 @@ proc snap_to {value origin step} { expr {$origin + round(($value - $origin) / $s
 
 # Each cluster is laid out in short rows from its point, and detailed placement moves it and
 # its neighbours to legal sites. Every input is tied low by the cluster's own tie cell, except the
-# flops' clock pins, which join clk before the tree is built, so the tree builder clocks them
-# and an ECO can use them at once. Outputs get no net.
+# flops' clock pins, which join clk for placement and a leaf of the tree once it is built
+# (spare_clocks.tcl), so that an ECO can use them at once. Outputs get no net.
 set spare_count {}
 set spare_points {}
 foreach {region units count} $spare_regions {
@@ -99,7 +99,7 @@ foreach {region units count} $spare_regions {
         set x [expr {$x + $width}]
 
         # Repair may neither remove nor resize the spare gates and ties. The flops are left
-        # free as sinks of the tree builder.
+        # free of dont_touch, so that nothing stops the tree builder or the timing repair.
         if {$kind ne "flop"} { set_dont_touch [get_cells [$inst getName]] }
         dict incr spare_count $kind
       }
