@@ -14,6 +14,7 @@ check_run [dict get {
   eco {clocked timed power_grid placement routed route_violations}
   recover {clocked timed power_grid placement routed route_violations}
   functional_eco {clocked timed power_grid placement routed route_violations}
+  sram_clock_as_2_0 {clocked timed power_grid placement routed route_violations}
   handoff {clocked timed}
   handoff_sdc {clocked timed}
 } $stage]
