@@ -90,3 +90,19 @@ POWER_PERIOD_NS ?= $(shell python3 -c 'import json; print(json.load(open("design
 check-power: $(CELL_MODELS)
 	@CELL_MODELS="$(CELL_MODELS)" POWER_TOOL="$(CHECKER) -threads 2" POWER_PERIOD_NS=$(POWER_PERIOD_NS) \
 	  scripts/check_power.sh $(CHECK_NETLIST) $(CHECK_DEF) $(CHECKS)/power
+
+# The SRAMs' timing views are typical only, so the paths through them must also meet setup at SS
+# with the macros as much slower as the kit's cells are from TT to SS (BUFx4: 1.29 to 1.50 times
+# over its load table). Run for release 2.1 by make grade-lp-checks.
+SRAM_DERATE ?= 1.50
+CHECK_SPEF ?= $(basename $(CHECK_DEF)).spef
+.PHONY: check-sram-derate
+check-sram-derate:
+	@mkdir -p $(CHECKS)
+	@CHECK_DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) SDC=$(SDC) SRAM_DERATE=$(SRAM_DERATE) $(CHECKER) scripts/check_sram_derate.tcl \
+	  > $(CHECKS)/sram_derate.log 2>&1; \
+	code=$$?; \
+	grep '^worst setup' $(CHECKS)/sram_derate.log; \
+	grep '^\(PASS\|FAIL\) check-sram-derate' $(CHECKS)/sram_derate.log || \
+	  { echo "FAIL check-sram-derate: no verdict ($(CHECKS)/sram_derate.log)"; exit 1; }; \
+	exit $$code

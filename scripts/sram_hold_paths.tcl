@@ -481,4 +481,15 @@ foreach shift {-40 -30 -20 -10 0 10 20 30 40 50 60 80 100} {
   puts $channel [format "%-10s %10d %10d %10d of %d" $shift [dict size $chains] $needing $kept $total_buffers]
 }
 close $channel
+# Worst hold slack of the read paths, from each macro's clock through its read data
+set channel [open $out_folder/read_paths_$corner.txt w]
+puts $channel [format "%-36s %10s  %s" macro hold_slack endpoint]
+foreach macro [dict keys $macros] {
+  set paths [find_timing_paths -path_delay min -from [get_pins $macro/clk] -group_path_count 1]
+  if {![llength $paths]} { error "no read path from $macro" }
+  set path [lindex $paths 0]
+  puts $channel [format "%-36s %10.1f  %s" $macro [ps [get_property $path slack]] [get_full_name [get_property $path endpoint]]]
+}
+close $channel
+
 puts "Tables in $out_folder"
