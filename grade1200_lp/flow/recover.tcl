@@ -140,6 +140,16 @@ proc slower_master {master} {
   return $twin
 }
 
+# Cells on the SRAMs' read paths keep their threshold voltage. The SRAMs' timing views are typical
+# only, and on release 2.1's first layout recovery took the worst read path at SS from +157.7 to
+# +40.6 ps, which a 30% slower macro would have failed.
+set read_path_cells {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set read_data [get_pins -quiet "[string map {\\ {}} [$inst getName]]/rd_out*"]
+  foreach cell [get_fanout -from $read_data -only_cells -flat] { dict set read_path_cells [get_full_name $cell] 1 }
+}
+
 set candidates {}
 set excluded {}
 foreach name [lsort [dict keys $outputs]] {
@@ -150,6 +160,7 @@ foreach name [lsort [dict keys $outputs]] {
   if {[dict exists $clock_cells $name]} { dict incr excluded clock; continue }
   if {[$inst isDoNotTouch]} { dict incr excluded dont_touch; continue }
   if {[string match spare_* $name]} { dict incr excluded spare; continue }
+  if {[dict exists $read_path_cells $name]} { dict incr excluded sram_read_path; continue }
   if {[slower_master $master] eq "NULL"} { dict incr excluded footprint; continue }
   dict set candidates $name $inst
 }
