@@ -71,6 +71,7 @@ grade-lp-checks: grade-lp-layout
 	$(LP_MAKE) $(LP_CHECK_VARS) own-checks || status=1; \
 	$(LP_MAKE) $(LP_CHECK_VARS) check-xprop-whole || status=1; \
 	cd $(LP_SOURCE) && CHECK_DEF=$(LP_FLOW)/final/dismon.def $(CHECKER) scripts/check_floorplan.tcl || status=1; \
+	$(LP_MAKE) $(LP_CHECK_VARS) check-sram-derate || status=1; \
 	exit $$status
 
 grade-lp-signoff: grade-lp-layout grade-lp-equivalence grade-lp-handoff
@@ -95,3 +96,8 @@ grade-lp-figures:
 	  --netlist $(LP_DIR)/final/dismon.v --chains $(LP_CHECKS)/scan/chains.txt \
 	  --clock $(LP_DIR)/final/clock_report.txt --views $(LP_DIR)/handoff > $(LP_FIGURES)/figures.txt
 	cat $(LP_FIGURES)/figures.txt
+
+# Planted fault of release 2.1: the SRAMs clocked as in release 2.0, on the final layout
+grade-lp-fault-sram-clock:
+	cd $(LP_SOURCE) && FLOW_DIR=$(LP_FLOW) THREADS=$(ROUTE_THREADS) \
+	  $(call layout_run,$(LP_FLOW)/final/fault_sram_clock,$(abspath grade1200_lp/faults/sram_clock_as_2_0.tcl))

@@ -98,6 +98,22 @@ command = "make grade-lp-check-utilisation"
 says = "FAIL check-utilisation"
 needs = ["build/grade_lp/scan/dismon.def", "build/grade_lp/final/dismon.def"]
 
+# Spare cells wrongly counted: a spare flop whose D takes a design net is no longer a spare, and
+# one stitched into a chain would shift a bit that no test expects.
+[[fault]]
+name = "spare_flop_on_design_net"
+build = "python3 tests/faults/damage.py wire build/grade_lp/final/dismon.v spare_lane_band_0_flop0 D 'configuration.active[10]' QN"
+command = "make grade-lp-check-gating"
+says = "FAIL check-gating"
+needs = ["build/grade_lp/final/dismon.v"]
+
+[[fault]]
+name = "spare_flop_in_chain"
+build = "python3 tests/faults/damage.py chain build/grade_lp/final/dismon.v spare_control_2_flop1 'configuration.active[10]'"
+command = "make grade-lp-check-scan"
+says = "FAIL check-scan"
+needs = ["build/grade_lp/final/dismon.v"]
+
 # Planted faults of release 2.0's review, on release 2.1's layout. The layout of release 1.1, built
 # for 941 ps, brings back the failing cases of findings G1 to G3 at 833 ps. The group stage without
 # the SLVT cells that power recovery left it brings back G5's.
@@ -120,13 +136,37 @@ build = "python3 grade1200/faults/remove_port_buffer.py m_axis_rpt_tready build/
 fails = "electrical:port_buffers"
 needs = ["build/grade_lp/final/dismon.v", "build/grade_lp/final/dismon.def"]
 
-# Planted faults of release 2.1's review. The SRAMs clocked as in release 2.0, over release 2.1's
-# hold repair, must fail hold at the fast corner.
+# Planted faults of release 2.1's review (the block specification, Release 2.1, review findings).
+# L3: the SRAMs clocked as in release 2.0, over release 2.1's hold repair, must fail hold at the
+# fast corner. The buffers' nets are routed again so that the extraction sees the new pins.
 [[fault]]
 name = "sram_clock_as_2_0"
-build = "python3 grade1200_lp/faults/sram_clock_as_2_0.py build/grade_lp/final/dismon.def"
+build = "make grade-lp-fault-sram-clock"
 fails = "slack:hold/func/FF"
-needs = ["build/grade_lp/final/dismon.def"]
+needs = ["build/grade_lp/final/dismon.odb", "build/grade_lp/final/dismon.def"]
+
+# L1: the spare flops left to the tree builder take clock branches of their own, and the workload's
+# power at TT passes its goal.
+[[fault]]
+name = "spare_flops_on_tree"
+patch = "grade1200_lp/faults/spare_flops_on_tree.patch"
+build = "make grade-lp-source && rm -rf build/grade_lp/cts && make grade-lp-layout"
+fails = "goals:power_mw"
+needs = ["build/grade_lp/place/dismon.odb", "build/grade_lp/place/dismon.def", "build/flow/final/dismon.def"]
+
+# L4: the SRAMs' read paths recovered to RVT leave no room for a slower SRAM.
+[[fault]]
+name = "sram_read_paths_rvt"
+build = "python3 grade1200_lp/faults/slow_read_paths.py build/grade_lp/final/dismon.v build/grade_lp/final/dismon.def"
+command = "make grade-lp-check-sram-derate"
+says = "FAIL check-sram-derate"
+needs = ["build/grade_lp/final/dismon.v", "build/grade_lp/final/dismon.def", "build/grade_lp/final/dismon.spef"]
+
+# L2: release 2.0's fast view handed off for release 2.1, whose tree is later.
+[[fault]]
+name = "views_of_2_0"
+build = "cp handoff-2.0/dismon_ff.lib handoff-2.1/dismon_ff.lib"
+fails = "rebuilt"
 
 # Views of release 2.1, committed under handoff-2.1/ by make grade-lp-handoff-views
 
