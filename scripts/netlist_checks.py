@@ -297,6 +297,13 @@ def command_gating(args):
             continue
         flops += 1
         gated += source == "gate"
+    # A spare flop shares its leaf with design flops, so that it adds no clock buffer of its own.
+    design_clocks = {netlist.pin_net(instance, "CLK") for instance, (master, _) in netlist.instances.items()
+                     if kind(master) in ("scan_flop", "flop") and instance not in spares}
+    for instance in sorted(spares):
+        clock = netlist.pin_net(instance, "CLK")
+        if clock not in design_clocks:
+            strange.append(f"spare flop {instance} has a clock net of its own ({clock})")
     for line in strange[:10]:
         print(f"error: {line}")
     if flops == 0:

@@ -488,7 +488,7 @@ foreach macro [dict keys $macros] {
   set paths [find_timing_paths -path_delay min -from [get_pins $macro/clk] -group_path_count 1]
   if {![llength $paths]} { error "no read path from $macro" }
   set path [lindex $paths 0]
-  puts $channel [format "%-36s %10.1f  %s" $macro [ps [get_property $path slack]] [get_full_name [get_property $path endpoint]]]
+  puts $channel [format "%-36s %10.1f  %s" $macro [ps [$path slack]] [get_full_name [[$path vertex] pin]]]
 }
 close $channel
 

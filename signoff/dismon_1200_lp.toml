@@ -129,10 +129,11 @@ build = "python3 grade1200/faults/slow_cells.py build/grade_lp/final/dismon.def 
 fails = "slack:setup/func/SS"
 needs = ["build/grade_lp/final/dismon.def"]
 
-# G4: the port wired straight to the report FIFO's logic must fail port_buffers.
+# G4: the port wired straight to the report FIFO's logic must fail port_buffers. In release 2.1 a
+# hold buffer sits between the port and its held buffer, so both are taken out.
 [[fault]]
 name = "report_ready_port_unbuffered"
-build = "python3 grade1200/faults/remove_port_buffer.py m_axis_rpt_tready build/grade_lp/final/dismon.v build/grade_lp/final/dismon.def"
+build = "python3 grade1200/faults/remove_port_buffer.py m_axis_rpt_tready build/grade_lp/final/dismon.v build/grade_lp/final/dismon.def && python3 grade1200/faults/remove_port_buffer.py m_axis_rpt_tready build/grade_lp/final/dismon.v build/grade_lp/final/dismon.def"
 fails = "electrical:port_buffers"
 needs = ["build/grade_lp/final/dismon.v", "build/grade_lp/final/dismon.def"]
 
@@ -145,14 +146,18 @@ build = "make grade-lp-fault-sram-clock"
 fails = "slack:hold/func/FF"
 needs = ["build/grade_lp/final/dismon.odb", "build/grade_lp/final/dismon.def"]
 
-# L1: the spare flops left to the tree builder take clock branches of their own, and the workload's
-# power at TT passes its goal.
+# L1: the spare flops left to the tree builder take clock branches of their own, which cost the
+# workload's power at TT its goal (79.844 mW in run r11). The gating check fails on a spare flop
+# whose clock net clocks no design flop.
 [[fault]]
 name = "spare_flops_on_tree"
 patch = "grade1200_lp/faults/spare_flops_on_tree.patch"
-build = "make grade-lp-source && rm -rf build/grade_lp/cts && make grade-lp-layout"
-fails = "goals:power_mw"
-needs = ["build/grade_lp/place/dismon.odb", "build/grade_lp/place/dismon.def", "build/flow/final/dismon.def"]
+build = "make grade-lp-source && rm -rf build/grade_lp/cts && make -o build/flow/final/dismon.def grade-lp-layout"
+command = "make grade-lp-check-gating"
+says = "FAIL check-gating"
+needs = ["build/grade_lp/synth/dismon.v", "build/grade_lp/floorplan/dismon.odb", "build/grade_lp/pdn/dismon.odb",
+  "build/grade_lp/scan/dismon.odb", "build/grade_lp/scan/dismon.def", "build/grade_lp/place/dismon.odb",
+  "build/grade_lp/place/dismon.def", "build/flow/final/dismon.def"]
 
 # L4: the SRAMs' read paths recovered to RVT leave no room for a slower SRAM.
 [[fault]]

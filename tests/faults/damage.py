@@ -123,7 +123,7 @@ def command_slvt(args):
     def replace(match):
         nonlocal count
         master, name = match.group(2), bare(match.group(4))
-        if not master.endswith("_ASAP7_75t_L") or master.startswith(SEQUENTIAL):
+        if not master.endswith(("_ASAP7_75t_L", "_ASAP7_75t_R")) or master.startswith(SEQUENTIAL):
             return match.group(0)
         if not any(name.startswith(unit + ".") or name.startswith(unit + "[") for unit in args.units):
             return match.group(0)
