@@ -70,7 +70,7 @@ grade-lp-checks: grade-lp-layout
 	status=0; \
 	$(LP_MAKE) $(LP_CHECK_VARS) own-checks || status=1; \
 	$(LP_MAKE) $(LP_CHECK_VARS) check-xprop-whole || status=1; \
-	cd $(LP_SOURCE) && CHECK_DEF=$(LP_FLOW)/final/dismon.def $(CHECKER) scripts/check_floorplan.tcl || status=1; \
+	(cd $(LP_SOURCE) && CHECK_DEF=$(LP_FLOW)/final/dismon.def $(CHECKER) scripts/check_floorplan.tcl) || status=1; \
 	$(LP_MAKE) $(LP_CHECK_VARS) check-sram-derate || status=1; \
 	exit $$status
 
