@@ -9,8 +9,9 @@ are estimated from placement, so those figures are estimates. A routed run
 gives the sign-off command's figures from the extracted layout, with hold at
 the worse of SS and FF. ``runs/signoff.csv`` holds the figures that the
 last recorded sign-off run of each configuration wrote (r06 for
-``dismon``, r07 for ``dismon_recovery``, r09 for ``dismon_1200``). Runs
-r09 and r10 are at the grade's period of 833 ps, the others at 941 ps.
+``dismon``, r07 for ``dismon_recovery``, r09 for ``dismon_1200``, r11 for
+``dismon_1200_lp``). Runs r09 to r11 are at the grade's period of 833 ps,
+the others at 941 ps.
 
 .. list-table::
    :header-rows: 1
@@ -159,3 +160,15 @@ r09 and r10 are at the grade's period of 833 ps, the others at 941 ps.
      - 7,902
      - 42,884
      - `r10 <r10-release-2-0.rst>`_
+   * - r11
+     - faeee17 (recorded sign-off)
+     - 32
+     - release 2.1: five layouts, GDS, power recovery on the routed database, whole sign-off of the fifth (SIGNOFF PASS, recorded), ten DRC draws
+     - +1.1
+     - 0
+     - +8.2
+     - 5 tracks on 5 edges at the last global-route iteration, none short
+     - 0
+     - 7,833
+     - 42,104
+     - `r11 <r11-release-2-1.rst>`_

@@ -38,6 +38,26 @@ dismon_1200,setup_slack_ns,0.024462
 dismon_1200,synth_cells,36310
 dismon_1200,timed_endpoints,53296
 dismon_1200,wire_length_um,397067
+dismon_1200_lp,bench_busy_end_ns,51405.7
+dismon_1200_lp,bench_busy_start_ns,229.492
+dismon_1200_lp,bench_idle_end_ns,54432.8
+dismon_1200_lp,bench_idle_start_ns,52766.8
+dismon_1200_lp,bench_latency_max_cycles,13
+dismon_1200_lp,bench_latency_min_cycles,13
+dismon_1200_lp,bench_mpixel_per_s,265.625
+dismon_1200_lp,cell_area_um2,7832.93
+dismon_1200_lp,core_area_um2,30019.1
+dismon_1200_lp,die_area_um2,30792.8
+dismon_1200_lp,excepted_endpoints,0
+dismon_1200_lp,exceptions,2
+dismon_1200_lp,hold_slack_ns,0.008217
+dismon_1200_lp,mpixel_per_s_at_1200_mhz,300
+dismon_1200_lp,period_ns,0.833
+dismon_1200_lp,power_mw,79.1383
+dismon_1200_lp,setup_slack_ns,0.001061
+dismon_1200_lp,synth_cells,36310
+dismon_1200_lp,timed_endpoints,53296
+dismon_1200_lp,wire_length_um,402828
 dismon_recovery,bench_busy_end_ns,58070.5
 dismon_recovery,bench_busy_start_ns,259.246
 dismon_recovery,bench_idle_end_ns,61490.1
