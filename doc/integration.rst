@@ -7,6 +7,161 @@ which carries four copies of it, one for each stereo input pair. The port
 behaviour is in the interface specification and the design in the block
 specification.
 
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 laid out again with fewer hold buffers, its
+power recovered where timing has slack, and a pool of spare cells for
+metal-only ECOs. It has the function, RTL and period of release 2.0 and
+drops into the same place. What changes for integration:
+
+* The outline, the pins, their layers and their order are those of 1.0
+  and 2.0, and the sign-off holds them to 1.0's final layout.
+  ``handoff-2.1/dismon.lef`` equals ``handoff-2.0/dismon.lef`` below its
+  first line except for four lines: the obstruction now also lists the
+  RVT implant layers (``RVTN``, ``RVTP``) over the whole block, as it
+  lists the LVT and SLVT ones. The routing obstructions are the same.
+* ``handoff-2.1/dismon_func.sdc`` and ``dismon_shift.sdc`` differ from
+  2.0's only in the register named as the reference pin of the budgets.
+  The period stays at 833 ps.
+* The Liberty views and the budgets from the ``clk`` pin are new, because
+  the clock tree is later: the mean arrival from the pin is 250.7 ps at SS
+  and 147.4 ps at FF, against 221.6 and 129.6 ps in 2.0. An input at SS,
+  for example, must now settle 375 + 250.7 = 625.7 ps after the edge at
+  ``clk``, and hold 147.4 ps at FF. An SoC closed on 2.0's views must be
+  timed again with 2.1's.
+* The workload's power at TT is 79.14 mW against 79.64 mW (sign-off,
+  runs r11 and r09). The standard-cell figures are in the table below.
+* 224 spare cells sit in 16 clusters for metal-only ECOs (below).
+
+``make check-ports PORT_VIEWS=handoff-2.1`` passes. The smallest setup
+slack at the pins is 12.6 ps (``m_axis_rpt_tready`` at SS, 34.9 ps in
+2.0) and the smallest hold slack 31.2 ps (``scan_in[*]`` at FF, 21.9 ps
+at ``s_axis_*`` in 2.0). Worst slacks by port group, from
+``scripts/check_ports.py`` on both folders:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Corner
+     - Release 2.0, setup / hold (ps)
+     - Release 2.1, setup / hold (ps)
+   * - ``s_axis_*``
+     - SS
+     - 233.2 / 63.3
+     - 182.1 / 91.0
+   * - ``s_axis_*``
+     - FF
+     - 325.3 / 21.9
+     - 301.7 / 33.3
+   * - ``rst_n``
+     - SS
+     - 68.6 / 57.4
+     - 31.2 / 67.5
+   * - ``rst_n``
+     - FF
+     - 183.0 / 28.1
+     - 167.1 / 32.6
+   * - ``m_axis_disp_tready``
+     - SS
+     - 59.9 / 67.6
+     - 20.3 / 74.4
+   * - ``m_axis_disp_tready``
+     - FF
+     - 203.8 / 28.2
+     - 185.1 / 31.9
+   * - ``m_axis_rpt_tready``
+     - SS
+     - 34.9 / 68.5
+     - 12.6 / 94.9
+   * - ``m_axis_rpt_tready``
+     - FF
+     - 149.1 / 29.7
+     - 140.3 / 40.4
+   * - ``scan_in[*]``
+     - SS
+     - 133.5 / 37.0
+     - 66.7 / 74.3
+   * - ``scan_in[*]``
+     - FF
+     - 228.1 / 23.1
+     - 203.5 / 31.2
+   * - ``s_axis_tready``
+     - SS
+     - 247.2 / 142.1
+     - 247.3 / 144.5
+   * - ``s_axis_tready``
+     - FF
+     - 331.5 / 72.3
+     - 333.4 / 70.4
+   * - ``m_axis_disp_*``
+     - SS
+     - 231.0 / 84.1
+     - 228.7 / 87.3
+   * - ``m_axis_disp_*``
+     - FF
+     - 304.2 / 41.5
+     - 307.8 / 37.6
+   * - ``m_axis_rpt_*``
+     - SS
+     - 135.0 / 65.1
+     - 133.1 / 70.9
+   * - ``m_axis_rpt_*``
+     - FF
+     - 211.1 / 31.9
+     - 208.5 / 34.1
+   * - ``scan_out[*]``
+     - SS
+     - 100.5 / 123.5
+     - 63.4 / 157.4
+   * - ``scan_out[*]``
+     - FF
+     - 201.7 / 59.0
+     - 198.9 / 73.4
+
+Standard-cell power with the workload at 833 ps, from the project's power
+runs on the final netlists with the flow's extraction (runs r10 and r11;
+the SRAMs' own figures are estimates and are those of release 2.0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Standard-cell power, busy / idle (mW)
+     - Release 2.0 (r10)
+     - Release 2.1 (r11)
+   * - SS
+     - 28.39 / 1.94 (6.8%)
+     - 27.30 / 1.34 (4.9%)
+   * - TT
+     - 33.83 / 1.03 (3.1%)
+     - 33.37 / 1.02 (3.1%)
+   * - FF
+     - 44.32 / 1.25 (2.8%)
+     - 43.59 / 1.30 (3.0%)
+
+Spare cells
+-----------
+
+Each cluster holds two NAND2x1, two NOR2x1, one each of AND2x2, OR2x2,
+XOR2x2 and AO22x1, two INVx2, one BUFx2 and two SDFHx1, all LVT, with a
+TIELOx1 that ties every input low. The lane band has eight clusters, the
+control (input unit and configuration, west) four and the output (output
+unit and monitor, east) four. Instances are named
+``spare_REGION_N_KINDm`` (for example ``spare_control_2_nand1``), and
+``build/grade_lp/place/spares.txt`` lists the clusters' places. The spare
+flops' clocks are those of the leaf of the nearest design flop whose clock
+is free or behind a root gate alone (``build/grade_lp/cts/spare_clocks.txt``):
+the 16 in the lane band are on ``winner_gate``, the others on the free
+clock or ``front_gate``. An ECO that uses a spare renames it, because the
+project's scan and gating checks set a cell apart as a spare only by its
+``spare_`` name and tied inputs, and fail on a spare flop whose data or
+scan input is no longer tied. The pool takes 28.5 um2 and 0.27 uW of
+leakage.
+
+The 2.1 views are built by ``make grade-lp-handoff`` into
+``build/grade_lp/handoff/`` and copied by ``make grade-lp-handoff-views``.
+
 Release 2.0
 ===========
 

@@ -2,6 +2,186 @@
 Release notes
 =============
 
+Release 2.1
+===========
+
+Release 2.1 of ``dismon`` is release 2.0 laid out again with its hold
+buffers removed at their cause, its power recovered where timing has
+slack, and a pool of spare cells for metal-only ECOs. The function, RTL,
+bench, cases and period (833 ps) are those of release 2.0, and the
+outline, ports, pins and pin order those of release 1.0. It is run r11.
+``signoff run signoff/dismon_1200_lp.toml --record`` gave ``SIGNOFF PASS``
+on the layout of commit faeee17, and the project's own checks passed.
+The release run of all four releases from a clean checkout (``make
+signoff SIGNOFF_FLAGS=--release``) has not been run yet, so release 2.1
+is signed off by its recorded run alone and is not yet a release.
+
+What changed
+------------
+
+All changes are in ``grade1200_lp/``, which make applies to a copy of the
+grade's sources in ``build/grade_lp/``.
+
+* Hold into the SRAMs is repaired at global route instead of at the
+  clock-tree stage, whose estimate of the SRAM clock wires was 35 ps
+  late at FF, and each SRAM's clock buffer is sized at global route
+  (BUFx12f or BUFx16f) so that the SRAM is clocked ahead of its
+  launching registers. The hold buffers fell from 1,994 to 1,275, and
+  those on the SRAM paths from 878 to 279.
+* A recovery stage on the routed database moves logic cells from SLVT to
+  LVT and from LVT to RVT where the routed setup slack allows, each swap
+  within one footprint, so that no wire changes. The cells of the SRAM
+  read paths, the clock, the held port buffers and the spare cells keep
+  their cells. SLVT cells fell from 8.5% to 0.4%, and standard-cell
+  leakage at SS by 54% (1.003 to 0.457 mW in the workload's busy window).
+* 224 spare cells in 16 clusters over the lane band, the control and the
+  output unit, with tied inputs and held against removal by repair. The
+  spare flops join a leaf of the clock tree after it is built.
+* The workload's power at TT is 79.14 mW (goal 79.6 mW, 79.64 mW
+  in 2.0).
+* The clock tree is about 30 ps later from the ``clk`` pin (mean arrival
+  250.7 ps at SS and 147.4 ps at FF, against 221.6 and 129.6 ps), so the
+  Liberty views and the budgets from the pin are new. The integration
+  notes give the port slacks beside 2.0's.
+* A new check of the project, ``check-sram-derate``, holds setup at SS
+  through the SRAMs with their delays 1.5 times late, since the SRAMs'
+  views are typical only.
+
+Contents added
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+   * - Flow patch, recovery, SRAM clock, spare and spare-clock scripts,
+       make targets and planted faults
+     - ``grade1200_lp/``
+   * - Sign-off configuration of 2.1, with its locked limits, release
+       1.0's frozen ports, pins, pin order and outline, and 17 planted
+       faults
+     - ``signoff/dismon_1200_lp.toml``
+   * - Hand-off views of 2.1: LEF, Liberty at SS and FF, SDC of both modes,
+       budgets from the ``clk`` pin
+     - ``handoff-2.1/``
+
+The final netlist, the GDS and the SPEF of 2.1 are built by ``make
+grade-lp-handoff`` into ``build/grade_lp/handoff/`` and are not committed.
+
+Figures
+-------
+
+From run r11 (sign-off of commit faeee17 with ``--record``) on the
+extracted layout with 5% OCV, beside release 2.0 (runs r09 and r10).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Required
+     - r09, r10 (2.0)
+     - r11 (2.1)
+   * - Setup slack at SS, ``func``
+     - 0 ps or more at 833 ps
+     - +24.5 ps
+     - +1.1 ps
+   * - Hold slack, worst of SS, TT and FF
+     - 0 ps or more
+     - +7.6 ps (FF)
+     - +8.2 ps (FF)
+   * - Setup slack in ``shift`` at 10 ns
+     - 0 ps or more
+     - +4,728 ps
+     - +4,669 ps
+   * - Throughput of the workload run
+     - clock x 32 / 128
+     - 300.0 Mpixel/s
+     - 300.0 Mpixel/s
+   * - Latency with the output ready, RTL and both netlists
+     - exactly 13 cycles
+     - 13 (10.83 ns)
+     - 13 (10.83 ns)
+   * - Standard cells
+     - about 48,000 (estimate)
+     - 42,884, 8.5% SLVT
+     - 42,104 (224 spares), 0.4% SLVT
+   * - Standard-cell area
+     -
+     - 7,901.6 um2
+     - 7,832.9 um2
+   * - Hold buffers (flow report), on SRAM paths
+     -
+     - 1,994, 878
+     - 1,275, 279
+   * - Flops behind clock gates
+     - 90% or more
+     - 98.8%
+     - 98.8%
+   * - Idle standard-cell power at SS
+     - 15% of full load or less
+     - 6.8% (1.943 of 28.386 mW)
+     - 4.9% (1.337 of 27.304 mW)
+   * - Workload power at TT (sign-off)
+     - 79.6 mW or less (2.1)
+     - 79.64 mW
+     - 79.14 mW
+   * - Static IR drop, ``VDD``
+     - 3% or less
+     - 1.57% (estimate)
+     - 1.57% (estimate)
+   * - Port register skew at SS
+     - 5% of the period or less
+     - 19.3 ps
+     - 15.5 ps
+   * - Line and branch coverage
+     - 90%
+     - 100% and 99.8%
+     - 100% and 99.8%
+   * - Mutants caught, all modules and control logic
+     - 85% and 70%
+     - 90% and 95%
+     - 90% and 95%
+   * - Planted faults caught
+     - all
+     - 11 of 11
+     - 17 of 17
+
+The worst setup path of 2.1 at sign-off has +1.1 ps at SS, and the worst
+hold path +8.2 ps at FF. The integration notes give the port arcs and the
+power at every corner.
+
+What was judged
+---------------
+
+The ``--record`` run judged 2.1 with every check of the sign-off command,
+as for 2.0, and caught all 17 planted faults: the four of release 1.1,
+four of the own checks on the final layout, three of release 2.0's review,
+two spare flops wrongly counted (``check-gating``, ``check-scan``), and
+four of release 2.1's review (design review results, L1 to L4): the SRAMs
+clocked as in 2.0, the spare flops left to the tree builder, the read
+paths moved to RVT, and release 2.0's fast view committed for 2.1. Ten DRC
+draws on 2.1's GDS passed (run r11).
+
+What was not judged
+-------------------
+
+Everything listed for releases 1.0, 1.1 and 2.0 below holds for 2.1, and
+in addition:
+
+* The release run of all four releases from a clean checkout has not been
+  run.
+* Six of the eight SRAMs stay 12.6 to 17.3 ps ahead of their launching
+  registers at FF instead of the planned 25 ps, and 279 hold buffers
+  remain on the SRAM paths. The planted fault with the SRAMs clocked as in
+  2.0 fails hold by only 0.1 ps (run r11).
+* The clock tree is about 40 ps later than 2.0's at SS, so the smallest
+  setup slack at the pins fell from 34.9 to 12.6 ps. No target moves.
+* The read paths' margin for a slower SRAM rests on the project's own
+  derate of 1.5 on the SRAMs' typical views.
+* The ten DRC draws took 195 of the 322 windows, 22 of the 92 over the
+  SRAMs and 32 of the 77 over the channels between them (run r11).
+
 Release 2.0
 ===========
 

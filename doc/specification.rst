@@ -1510,7 +1510,71 @@ clock gates, held port buffers and the spare cells keep their cells.
 Downsizing changes a cell's footprint in this kit, and so its wires; it
 is judged after the swaps on what they leave.
 
+The spare pool is sized from the one functional ECO so far, release 1.1's,
+which took 21 cells, and not from a share of the area. A cluster holds
+two NAND2, two NOR2, one each of AND2, OR2, XOR2 and AO22 (the mux), two
+INVx2, one BUFx2, two SDFHx1 and the TIELO cell that ties all their inputs.
+The lane band, which holds half the logic, gets eight clusters, and the
+control (input unit and configuration) and the output (output unit and
+monitor) get four each. That gives each region at least two ECOs of
+release 1.1's size. The pool is 224 cells in 28.5 um2, 0.4% of the cell
+area, and not the 1% first planned, because a larger pool would only take
+rows from the lane band, whose density sets the route. Spare cells are named
+``spare_REGION_N_KIND``, and the own checks set a cell apart only when its
+name begins with ``spare_`` and every input but the clock is tied. An ECO
+that takes a spare into use must rename it, or the scan and gating checks
+fail on it. The spare flops are taken off the clock while the tree is
+built, as the SRAMs are, and then join the leaf of the nearest design
+flop whose clock is free or behind a root gate alone, where they add two
+clock pins to a leaf that is there anyway. A leaf behind a synthesis
+clock gate is passed over, because that gate's enable belongs to its own
+registers and would be of no use to an ECO. Given
+to the tree builder, on ``clk`` or on the gated clock of their neighbours,
+they took 61 and 16 clock buffers of their own (0.42 and 0.22 mW at TT,
+run r11). They carry no ``dont_touch``, so nothing stops the tree builder
+or the timing repair, while the spare gates and ties are held by
+``dont_touch`` against removal and resizing.
+
 The planted faults are those of release 2.0 that apply, and one for each
 serious finding of the review. Among them, the SRAMs clocked as in release
 2.0 (each clock buffer back to BUFx4) over release 2.1's hold repair must
 fail hold at FF.
+
+Corrections from the review and run r11
+---------------------------------------
+
+The review of the plan (design review results, Review of release 2.1)
+and the runs of r11 corrected the plan in five places.
+
+* The SRAM clock buffer's size buys 11 to 17 ps at FF (measured in the
+  review), not the 25 ps lead, because about 35 ps of an SRAM's clock
+  there is the wire over the macro. Six of the eight SRAMs stay 12.6 to
+  17.3 ps ahead of their launching registers at BUFx16f (run r11, at
+  global route). Most of the SRAM hold buffers go
+  because the SRAM paths are repaired at global route instead of at the
+  clock-tree stage (878 to 279). Every SRAM already hangs on the first
+  buffer below its root gate, so no level of the tree is left that would
+  clock it earlier.
+* Power recovery holds setup at a guard of 5 ps on the flow's extraction,
+  not at 0 ps. After the swaps the sign-off reads setup 1 to 4 ps worse
+  than the flow (run r11: +4.8 ps in the flow, +1.1 ps at sign-off), the
+  reverse of the gap before routing (Flow margins
+  against the sign-off). Hold is held at the lower of the flow's 4 ps
+  margin and the stage's start. A swap can cost hold, since an RVT input
+  pin is 2 to 5% lighter than an LVT one and speeds up its driver.
+* The cells on the SRAMs' read paths keep their threshold voltage. Their
+  setup margin rests on the SRAMs' typical-only views, and recovery had
+  taken the worst read path at SS from +157.7 to +40.6 ps. The project's
+  check ``check-sram-derate`` holds setup at SS through the SRAMs with
+  their delays 1.5 times late, the upper end of the kit's TT-to-SS delay
+  ratio for a BUFx4 over its load table (1.29 to 1.50).
+* The tree of release 2.1 is about 40 ps later than release 2.0's at SS,
+  with a path depth of 7 to 9 against 5 to 7. The tree builder's result
+  changes with small changes of the placement: release 2.0's clock-tree
+  script on release 2.1's placement gave the same deeper tree. No target
+  depends on it, and the budgets from the ``clk`` pin in ``handoff-2.1``
+  move with it (Integration notes, Release 2.1).
+* The recovery saves little at TT, where the goal on the workload's
+  power is judged. Standard-cell leakage there is about 0.13 mW, so the
+  goal is met by the clock tree and switching power, and the spare flops
+  must not take clock branches of their own.

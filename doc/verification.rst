@@ -1282,3 +1282,62 @@ of the grade's review (design review results, findings G1 to G5):
 
 Run record r10 gives the faults runs and the endpoint groups that fail
 with ``layout_of_941_ps``.
+
+Release 2.1
+===========
+
+Release 2.1 has the RTL, bench and cases of releases 1.1 and 2.0 and the
+period of 2.0, so everything above holds for it. Its layout adds RVT
+cells, spare cells and a changed SRAM clock, which the project's checks
+meet as follows.
+
+* The scan, gating, SLVT and floorplan checks set a spare cell apart only
+  when its name begins with ``spare_`` and every input but the clock is
+  tied. A spare flop with a loose data or scan input, one on a scan chain,
+  or one whose clock net clocks no design flop fails ``check-gating`` or
+  ``check-scan``. A design cell can't be set apart by this rule, because
+  its inputs are not tied.
+* The cell models and every timing and power script read the RVT views.
+  The kit's fast RVT view of XOR2, XNOR2 and HA has an arc that its slow
+  view lacks, so the recovery leaves those cells in LVT.
+* ``check-sram-derate`` times setup at SS through the SRAMs with their
+  delays 1.5 times late, because the SRAMs' views are typical only. It
+  runs in ``make grade-lp-checks``.
+
+Planted faults of release 2.1
+-----------------------------
+
+The configuration of release 2.1 plants the four faults of release 1.1,
+the four of the own checks and the three of release 2.0's review on
+release 2.1's copy and layout, and six more. The SLVT fault now also
+turns RVT cells to SLVT, and the unbuffered-port fault takes out the hold
+buffer that sits before the held port buffer in release 2.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - What is planted
+     - Caught by
+   * - ``spare_flop_on_design_net``
+     - a spare flop's data input wired to a design net
+     - ``check-gating``
+   * - ``spare_flop_in_chain``
+     - a spare flop stitched into scan chain 3
+     - ``check-scan``
+   * - ``sram_clock_as_2_0``
+     - every SRAM clock buffer back to BUFx4 on the final layout, with its
+       nets routed again (review finding L3)
+     - sign-off hold at FF
+   * - ``spare_flops_on_tree``
+     - the layout built with the spare flops left on ``clk`` while the
+       tree is built (L1)
+     - ``check-gating`` (spare flops on clock nets of their own)
+   * - ``sram_read_paths_rvt``
+     - every cell of the SRAM read paths made RVT in the final DEF (L4)
+     - ``check-sram-derate``
+   * - ``views_of_2_0``
+     - release 2.0's fast Liberty view committed for release 2.1 (L2)
+     - the sign-off's ``rebuilt`` check
+
+Run record r11 gives the faults run.
