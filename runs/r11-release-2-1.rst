@@ -585,6 +585,22 @@ SRAMs 32 were drawn, and of the 92 over the SRAMs 22. The 127 windows
 never drawn lie almost all in the SRAM band, where release 2.1's SRAM
 hold buffers sit at the channels' feet.
 
+CI
+==
+
+``.ci/run`` on a clean clone of commit 527b70b, with an empty ``HOME``
+and the machine otherwise idle, passed in 940 s (15.7 minutes) at 4
+threads. Release 2.1's part, ``make grade-lp-ci``, synthesizes the copy
+and runs its early sign-off on the synthesized netlist:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 290 s
+   check_floorplan: build/flow/place/dismon.def passes
+   PASS  mutants      2 of 2 items passed, 397 s
+   SIGNOFF PARTIAL dismon_1200 (not signed off): 3 passed; not applicable: lock, placement; ...
+   SIGNOFF PARTIAL dismon_1200_lp (not signed off): 3 passed; not applicable: lock, placement; ...
+
 Not checked
 ===========
 
