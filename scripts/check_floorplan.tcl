@@ -2,6 +2,20 @@
 
 source [file join [file dirname [info script]] .. flow config.tcl]
 set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/flow/place/dismon.def"}]
+# The DEF's path as printed: from the project's root (the nearest folder above the DEF that holds
+# signoff/dismon.toml and a Makefile), so that a log quoted in a run record names no machine's folder.
+proc project_path {path} {
+  if {[file pathtype $path] ne "absolute"} { return $path }
+  set parts [file split $path]
+  for {set i [expr {[llength $parts] - 2}]} {$i > 0} {incr i -1} {
+    set root [file join {*}[lrange $parts 0 [expr {$i - 1}]]]
+    if {[file exists [file join $root signoff dismon.toml]] && [file exists [file join $root Makefile]]} {
+      return [file join {*}[lrange $parts $i end]]
+    }
+  }
+  return $path
+}
+set def_shown [project_path $def_file]
 set utilization_range {0.50 0.70}
 set tolerance 0.01
 
@@ -234,7 +248,7 @@ if {$stitched == $scan_flops && $spread <= 0.02 * [tcl::mathfunc::max {*}$length
 }
 
 if {[llength $failures]} {
-  puts "check_floorplan: [llength $failures] failures in $def_file"
+  puts "check_floorplan: [llength $failures] failures in $def_shown"
   exit 1
 }
-puts "check_floorplan: $def_file passes"
+puts "check_floorplan: $def_shown passes"
