@@ -10,8 +10,8 @@ gives the sign-off command's figures from the extracted layout, with hold at
 the worse of SS and FF. ``runs/signoff.csv`` holds the figures that the
 last recorded sign-off run of each configuration wrote (r06 for
 ``dismon``, r07 for ``dismon_recovery``, r09 for ``dismon_1200``, r11 for
-``dismon_1200_lp``). Runs r09 to r11 are at the grade's period of 833 ps,
-the others at 941 ps.
+``dismon_1200_lp``). Runs r09 to r11 and the figures of r12 are at the
+grade's period of 833 ps, the others at 941 ps.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +172,15 @@ the others at 941 ps.
      - 7,833
      - 42,104
      - `r11 <r11-release-2-1.rst>`_
+   * - r12
+     - c86abf7 (release run)
+     - 32
+     - release run of 1.0, 1.1, 2.0 and 2.1 from a clean checkout (SIGNOFF PASS with --release for all four, own checks passed, 184 minutes), r11's layout rebuilt byte for byte, release 2.1
+     - +1.1
+     - 0
+     - +8.2
+     - as r11
+     - 0
+     - 7,833
+     - 42,104
+     - `r12 <r12-release-run-2-1.rst>`_

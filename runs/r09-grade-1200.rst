@@ -73,7 +73,12 @@ at 4 threads:
    PASS check-utilisation: start of placement 54.7% (16420 of 30019 um2) against 54% within 1 point, final 56.9%
    PASS check-power: idle standard-cell power 7.6% of full load, at most 15% (1.927 against 25.310 mW; SS corner, extracted parasitics)
    PASS check-xprop-whole netlist: no unknown control output from cycle 5 to 18797, and all 3924 beats, 800 map words and 10 reports through
-   check_floorplan: /work/main/build/grade/final/dismon.def passes
+   check_floorplan: build/grade/final/dismon.def passes
+
+The floorplan line above comes from the release run of run r12, which
+rebuilt this layout with the same sign-off figures; the line of this run
+named the DEF by a machine's absolute path, and the check now prints it
+from the project's root.
 
 The final netlist's proof against the grade's RTL passed (``make
 grade-equivalence``), and so did the other own checks (four-state reset,

@@ -9,7 +9,9 @@ on the routed database. Five layouts were built and judged at the clock
 tree and global route before the last was routed and signed off. The
 sign-off of commit faeee17 with ``--record`` gave ``SIGNOFF PASS``, the
 project's own checks passed, and ten DRC draws passed. The release run of
-1.0, 1.1, 2.0 and 2.1 was not part of this run.
+1.0, 1.1, 2.0 and 2.1 was not part of this run: it is run r12, which gave
+``SIGNOFF PASS`` with ``--release`` for all four on commit c86abf7 with
+the same layout.
 
 .. image:: r11-grade-lp-routed.png
    :width: 600
@@ -443,10 +445,15 @@ grade-lp-checks`` run again on the same layout passed every check:
 
    PASS check-power: idle standard-cell power 4.9% of full load, at most 15% (1.337 against 27.304 mW; SS corner, extracted parasitics, clock 0.833 ns)
    PASS check-xprop-whole netlist: no unknown control output from cycle 5 to 18797, and all 3924 beats, 800 map words and 10 reports through
-   check_floorplan: /work/main/build/grade_lp/final/dismon.def passes
+   check_floorplan: build/grade_lp/final/dismon.def passes
    worst setup from the SRAMs: +44.1 ps, ending at histogram.bump_word[30]$_DFFE_PP_/D
    worst setup into the SRAMs: +340.3 ps, ending at histogram.banks[0].bank.memory/wd_in[12]
    PASS check-sram-derate: setup at SS through the SRAMs +44.1 ps with their delays 1.50 times late (at least 0)
+
+The floorplan line above comes from the release run of run r12, whose
+final DEF has the same MD5 sum as this run's; the line of this run named
+the DEF by a machine's absolute path, and the check now prints it from
+the project's root.
 
 ``make grade-lp-figures`` then ran the power at SS, TT and FF and the
 figure collection without an error (3.5 minutes).
@@ -605,8 +612,8 @@ Not checked
 ===========
 
 * The release run of releases 1.0, 1.1, 2.0 and 2.1 from a clean
-  checkout (``make signoff SIGNOFF_FLAGS=--release``) was not run. Release
-  2.1 rests on this recorded run until it is.
+  checkout (``make signoff SIGNOFF_FLAGS=--release``) was not part of this
+  run. Run r12 is that run, on commit c86abf7.
 * The SRAMs are abstract models, so the read paths' margin, the SRAM
   clock pins' timing and the SRAMs' power are estimates. The margin of
   ``check-sram-derate`` assumes that an SRAM is at most 1.5 times slower
