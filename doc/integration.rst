@@ -13,7 +13,9 @@ Release 2.1
 Release 2.1 is release 2.0 laid out again with fewer hold buffers, its
 power recovered where timing has slack, and a pool of spare cells for
 metal-only ECOs. It has the function, RTL and period of release 2.0 and
-drops into the same place. What changes for integration:
+drops into the same place. Release 2.1 is commit c86abf7, whose release
+run gave ``SIGNOFF PASS`` for all four releases (runs r11 and r12). What
+changes for integration:
 
 * The outline, the pins, their layers and their order are those of 1.0
   and 2.0, and the sign-off holds them to 1.0's final layout.

@@ -12,9 +12,12 @@ bench, cases and period (833 ps) are those of release 2.0, and the
 outline, ports, pins and pin order those of release 1.0. It is run r11.
 ``signoff run signoff/dismon_1200_lp.toml --record`` gave ``SIGNOFF PASS``
 on the layout of commit faeee17, and the project's own checks passed.
-The release run of all four releases from a clean checkout (``make
-signoff SIGNOFF_FLAGS=--release``) has not been run yet, so release 2.1
-is signed off by its recorded run alone and is not yet a release.
+Release 2.1 is commit c86abf7: ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout of it gave ``SIGNOFF PASS`` with the release bars
+and nothing pending for releases 1.0, 1.1, 2.0 and 2.1, and the
+project's own checks passed for all four (run r12, 184 minutes). The
+release run rebuilt the same layout as r11, byte for byte, so its figures
+are r11's.
 
 What changed
 ------------
@@ -73,7 +76,8 @@ Figures
 -------
 
 From run r11 (sign-off of commit faeee17 with ``--record``) on the
-extracted layout with 5% OCV, beside release 2.0 (runs r09 and r10).
+extracted layout with 5% OCV, beside release 2.0 (runs r09 and r10). The
+release run of r12 measured the same figures on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -161,7 +165,10 @@ two spare flops wrongly counted (``check-gating``, ``check-scan``), and
 four of release 2.1's review (design review results, L1 to L4): the SRAMs
 clocked as in 2.0, the spare flops left to the tree builder, the read
 paths moved to RVT, and release 2.0's fast view committed for 2.1. Ten DRC
-draws on 2.1's GDS passed (run r11).
+draws on 2.1's GDS passed (run r11). The release run of r12 judged it
+again with the release bars, with nothing pending, and compared its
+figures with r11's (the ``record`` check, 22 of 22), and caught the same
+17 faults.
 
 What was not judged
 -------------------
@@ -169,14 +176,19 @@ What was not judged
 Everything listed for releases 1.0, 1.1 and 2.0 below holds for 2.1, and
 in addition:
 
-* The release run of all four releases from a clean checkout has not been
-  run.
+* The release run repeated the sign-off's default draw of 65 DRC windows;
+  the ten draws of run r11 were not repeated.
 * Six of the eight SRAMs stay 12.6 to 17.3 ps ahead of their launching
   registers at FF instead of the planned 25 ps, and 279 hold buffers
   remain on the SRAM paths. The planted fault with the SRAMs clocked as in
-  2.0 fails hold by only 0.1 ps (run r11).
-* The clock tree is about 40 ps later than 2.0's at SS, so the smallest
-  setup slack at the pins fell from 34.9 to 12.6 ps. No target moves.
+  2.0 fails hold by only 0.1 ps (runs r11 and r12).
+* The clock tree is deeper than 2.0's (design review results, L2): about
+  40 ps later at SS at the clock-tree stage, and 29 ps later from the
+  ``clk`` pin in the views (mean arrival 250.7 against 221.6 ps), so the
+  smallest setup slack at the pins fell from 34.9 to 12.6 ps. No target
+  moves.
+* The setup margin at sign-off is thin: +1.1 ps at SS, against +4.8 ps
+  in the flow's own timing of the same layout after power recovery.
 * The read paths' margin for a slower SRAM rests on the project's own
   derate of 1.5 on the SRAMs' typical views.
 * The ten DRC draws took 195 of the 322 windows, 22 of the 92 over the

@@ -1340,4 +1340,7 @@ buffer that sits before the held port buffer in release 2.1.
      - release 2.0's fast Liberty view committed for release 2.1 (L2)
      - the sign-off's ``rebuilt`` check
 
-Run record r11 gives the faults run.
+Run record r11 gives the faults run. The release run of run r12 caught
+all 17 again with the same catches; ``sram_clock_as_2_0`` still fails
+hold at FF by only 0.1 ps at one endpoint, on a layout that is r11's
+byte for byte, so its margin stays a weakness of that fault.
