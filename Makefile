@@ -199,3 +199,4 @@ include scripts/mutant_proofs.mk
 include eco/recovery/eco.mk
 include grade1200/grade.mk
 include grade1200_lp/grade_lp.mk
+include grade1200_eco/grade_eco.mk
