@@ -13,7 +13,7 @@ SDC := constraints/dismon.sdc
 
 all: place
 
-ci: bench place check-floorplan equivalence early eco-bench grade-ci grade-lp-ci
+ci: bench place check-floorplan equivalence early eco-bench grade-ci grade-lp-ci grade-eco-ci
 
 # sign-off checks that need only the sources: lock, design, testbench, coverage, mutants
 bench:
@@ -166,14 +166,15 @@ early: $(FLOW)/place/dismon.odb
 # Whole sign-off: every stage from the sources to GDS and the hand-off views, then every check
 # of the configuration in both modes
 # The whole sign-off, then the project's own checks, then the same for the ECO of release 1.1,
-# the 1.2 GHz grade of release 2.0 and its recovery release 2.1; each runs even when one before
-# it fails.
+# the 1.2 GHz grade of release 2.0, its recovery release 2.1 and the metal-only ECO of release 2.2;
+# each runs even when one before it fails.
 signoff: $(FLOW)/final/dismon.gds $(FLOW)/final/dismon.png handoff equivalence-final
 	status=0; signoff run signoff/dismon.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory grade-signoff || status=1; \
-	$(MAKE) --no-print-directory grade-lp-signoff || status=1; exit $$status
+	$(MAKE) --no-print-directory grade-lp-signoff || status=1; \
+	$(MAKE) --no-print-directory grade-eco-signoff || status=1; exit $$status
 
 clean-flow:
 	rm -rf $(FLOW)
