@@ -76,6 +76,13 @@ $(METAL_LAYERS): $(METAL_FLOW)/final/dismon.gds grade1200_eco/gds_layers.py
 	  -r grade1200_eco/gds_layers.py > $(METAL_DIR)/final/gds_layers.log 2>&1 || (tail -20 $(METAL_DIR)/final/gds_layers.log; exit 1)
 	cat $@
 
+# the window of the changes, with every shape that differs from release 2.1 outlined
+METAL_PICTURE := $(METAL_DIR)/final/eco_changes.png
+$(METAL_PICTURE): $(METAL_LAYERS) grade1200_eco/picture.py
+	$(STREAM) -rd platform=$(PLATFORM_DIR) -rd before=$(LP_FLOW)/final/dismon.gds -rd after=$(METAL_FLOW)/final/dismon.gds \
+	  -rd layers=$(METAL_LAYERS) -rd out_file=$@ -r grade1200_eco/picture.py > $(METAL_DIR)/final/eco_changes.log 2>&1 \
+	  || (tail -20 $(METAL_DIR)/final/eco_changes.log; exit 1)
+
 grade-eco-equivalence: grade-eco-layout
 	$(METAL_MAKE) $(METAL_OLD) equivalence-final
 
@@ -99,7 +106,7 @@ grade-eco-checks: grade-eco-layout
 	$(METAL_MAKE) $(METAL_CHECK_VARS) check-xprop-whole || status=1; \
 	(cd $(METAL_SOURCE) && CHECK_DEF=$(METAL_FLOW)/final/dismon.def $(CHECKER) scripts/check_floorplan.tcl) || status=1; \
 	$(METAL_MAKE) $(METAL_CHECK_VARS) check-sram-derate || status=1; \
-	$(MAKE) --no-print-directory $(METAL_SLACK) $(METAL_LAYERS) || status=1; \
+	$(MAKE) --no-print-directory $(METAL_SLACK) $(METAL_LAYERS) $(METAL_PICTURE) || status=1; \
 	exit $$status
 
 grade-eco-check-%:
