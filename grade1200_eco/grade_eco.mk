@@ -83,8 +83,22 @@ $(METAL_PICTURE): $(METAL_LAYERS) grade1200_eco/picture.py
 	  -rd layers=$(METAL_LAYERS) -rd out_file=$@ -r grade1200_eco/picture.py > $(METAL_DIR)/final/eco_changes.log 2>&1 \
 	  || (tail -20 $(METAL_DIR)/final/eco_changes.log; exit 1)
 
+# The flow's proof of the final netlist against the patched RTL. Its copy of the netlist gives the
+# six flops the names that synthesis of the patched RTL gives them, since their cells keep release
+# 2.1's names, which say the old reset value (grade1200_eco/proof_names.py).
+METAL_PROOF_NETLIST := $(METAL_DIR)/equivalence_netlist/dismon.v
+METAL_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(METAL_SOURCE)/design.json"))["files"]))')
+
+$(METAL_PROOF_NETLIST): $(METAL_FINAL) $(METAL_DIR)/synth/dismon.v grade1200_eco/proof_names.py
+	mkdir -p $(@D)
+	python3 grade1200_eco/proof_names.py $(LP_DIR)/synth/registers.tsv $(METAL_DIR)/synth/registers.tsv \
+	  $(METAL_DIR)/final/dismon.v > $@.part && mv $@.part $@
+
 grade-eco-equivalence: grade-eco-layout
-	$(METAL_MAKE) $(METAL_OLD) equivalence-final
+	$(MAKE) --no-print-directory $(METAL_PROOF_NETLIST)
+	cd $(METAL_SOURCE) && $(equivalence_job) $(METAL_FLOW)/equivalence_final $(abspath $(METAL_PROOF_NETLIST)) \
+	  $(METAL_FLOW)/synth/hints $(METAL_RTL)
+	$(call equivalence_run,$(realpath $(METAL_DIR))/equivalence_final)
 
 METAL_VIEW_LINE := Generated from the ECO layout of release 2.2 by make grade-eco-handoff, and copied into handoff-2.2/ by make grade-eco-handoff-views
 
