@@ -7,6 +7,49 @@ which carries four copies of it, one for each stereo input pair. The port
 behaviour is in the interface specification and the design in the block
 specification.
 
+Release 2.2
+===========
+
+Release 2.2 is release 2.1 with three new power-on defaults of the
+configuration, made as a metal-only ECO on 2.1's final layout. It drops
+into 2.1's place with the same outline, pins, pin layers and pin order, the
+same cells and the same clock tree, at 833 ps. Take all nine views of
+``handoff-2.2/`` in place of 2.1's: the LEF, both Liberty views, both SDC
+files and the four budget files. They are built by ``make
+grade-eco-handoff`` into ``build/grade_eco/handoff/`` and copied by ``make
+grade-eco-handoff-views``. The views differ from 2.1's only in the first
+line and by up to 0.04 ps in a few Liberty figures, and the smallest setup
+and hold slacks at the pins stay 12.6 and 31.2 ps. The workload's power at
+TT is 79.141 mW, against 2.1's 79.138 mW (run r13).
+
+Software sees the change only in frames that start before the first
+configuration packet after power-on or after a reset. From that packet on,
+release 2.2 gives the outputs of 2.1 cycle for cycle, so a host that sends
+a packet before the first frame after every reset sees no change. Before
+that packet, the new defaults move these outputs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Default
+     - What moves before the first packet
+   * - ``u`` 3, was 2
+     - More pixels are rejected, so fewer map words carry the valid bit.
+       The valid counts, percentiles and edge-zone counts of the line
+       reports, and the flags tested on them, follow.
+   * - ``E`` 96, was 64
+     - The edge zones are 32 pixels wider on each side, so the line
+       reports' edge-zone counts and edge flags, and the frame report's
+       edge flag, rise.
+   * - ``divergence_limit`` 32, was 40 (quarter pixels)
+     - The divergence flag of the line and frame reports is raised from a
+       far percentile of 33 quarter pixels on, instead of 41.
+
+For example, in the testbench's reset case a plane at -6 pixels over
+columns 64 to 95 of a 256-pixel frame gives the first line report an
+edge-zone count of 33 under 2.2's defaults, against 1 under 2.1's.
+
 Release 2.1
 ===========
 

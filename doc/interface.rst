@@ -144,28 +144,40 @@ complete packet becomes the pending set, replacing any earlier pending set.
 
    * - Bits
      - Field
-     - Reset value
+     - Reset value, releases 1.0 to 2.1
+     - Reset value, release 2.2
    * - [9:0]
      - ``p_near``, near percentile point per 1024
+     - 51
      - 51
    * - [19:10]
      - ``p_far``, far percentile point per 1024
      - 973
+     - 973
    * - [30:20]
      - ``E``, edge-zone width in pixels
      - 64
+     - 96
    * - [40:31]
      - ``parallax_limit``, depth budget for ``far - near``, quarter pixels, unsigned
+     - 200
      - 200
    * - [50:41]
      - ``divergence_limit``, quarter pixels, signed
      - 40
+     - 32
    * - [54:51]
      - ``u``, uniqueness ratio
      - 2
+     - 3
    * - [63:55]
      - reserved, ignored
      -
+     -
+
+Release 2.2 changes the reset values of ``E``, ``divergence_limit`` and
+``u`` only, so its outputs differ from release 2.1's only in frames that
+start before the first complete packet after a reset.
 
 At every accepted start-of-frame beat the pending set is captured for that
 frame. Every map word, line report and frame report of the frame uses the

@@ -2,6 +2,95 @@
 Release notes
 =============
 
+Release 2.2
+===========
+
+Release 2.2 of ``dismon`` is release 2.1 with new power-on defaults of the
+configuration (``u`` 3, ``E`` 96, divergence limit 32), made as a
+metal-only ECO on the final layout of release 2.1 (commit c86abf7). After
+the first complete configuration packet the block behaves as 2.1 cycle for
+cycle. Its figures come from run r13, the sign-off with
+``signoff/dismon_1200_eco.toml``, which holds release 2.2 to release 2.1's
+limits and to 2.1's frozen layout.
+
+What changed
+------------
+
+* The reset values in the configuration unit (``grade1200_eco/rtl.patch``),
+  which change six flops, bits 51, 25 and 44 of the pending and active
+  sets.
+* The ECO (``grade1200_eco/eco.tcl``) connects six spare gates of
+  ``control_2`` and ``control_3``, cuts four old gates' outputs and routes
+  16 nets again (102.930 um more wire). No cell is added, removed, moved or
+  resized, and the fill and the clock tree stay.
+* Eight masks change: M2, V1, V2, M3, V3, M4, V4 and M5. M1, V0 and the
+  base layers are release 2.1's.
+* The model's reset set, the reset case with its two directed frames, and
+  the expected files of the cases that start without a packet.
+
+The ECO, patches, scripts and faults are in ``grade1200_eco/``, and the
+views in ``handoff-2.2/``.
+
+Figures
+-------
+
+From run r13 on the extracted layout with 5% OCV, beside run r11 of
+release 2.1. Coverage and mutants are those of ``make grade-eco-bench``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Required
+     - r11 (2.1)
+     - r13 (2.2)
+   * - Setup slack at SS, ``func``
+     - 0 ps or more at 833 ps
+     - +1.1 ps
+     - +1.1 ps (1.077)
+   * - Hold slack, worst of SS, TT and FF
+     - 0 ps or more
+     - +8.2 ps (FF)
+     - +8.2 ps (FF)
+   * - Latency with the output ready, RTL and both netlists
+     - exactly 13 cycles
+     - 13
+     - 13 on the RTL and both netlists
+   * - Idle standard-cell power at SS
+     - 15% of full load or less
+     - 4.9%
+     - 4.9% (1.338 of 27.304 mW)
+   * - Workload power at TT (sign-off)
+     - 79.6 mW or less
+     - 79.14 mW
+     - 79.14 mW (79.141)
+   * - Line and branch coverage, mutants caught
+     - 90%, 85% and 70%
+     - 100%, 99.8%, 90% and 95%
+     - 100%, 99.8%, 90% and 95%
+   * - Planted faults caught
+     - all
+     - 17 of 17
+     - 17 of 17
+
+Open items
+----------
+
+Everything listed for releases 1.0 to 2.1 holds for 2.2. Because the ECO
+keeps 2.1's cells and clock tree, these items stay open as they were:
+
+* the deeper clock tree (design review results, L2),
+* the thin setup margin at sign-off, +1.1 ps at SS in 2.1,
+* the SRAM clock buffers' small margin of their own (L3),
+* six of the eight SRAMs short of the planned 25 ps lead,
+* the DRC windows that no draw has taken (the three windows that the
+  rerouted nets cross were drawn in run r13),
+* the SRAMs' abstract models, so that timing and power through them are
+  estimates.
+
+The active set's reset values reach no port and are proved by equivalence,
+not tested.
+
 Release 2.1
 ===========
 

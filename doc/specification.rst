@@ -1578,3 +1578,141 @@ and the runs of r11 corrected the plan in five places.
   power is judged. Standard-cell leakage there is about 0.13 mW, so the
   goal is met by the clock tree and switching power, and the spare flops
   must not take clock branches of their own.
+
+Release 2.2, new configuration defaults
+=======================================
+
+Release 2.2 changes the power-on defaults of ``u``, ``E`` and the
+divergence limit (interface specification, Configuration packet) by a
+metal-only ECO on the final layout of release 2.1 (commit c86abf7, runs r11
+and r12). After the first complete configuration packet the block behaves
+as release 2.1 cycle for cycle.
+
+In the RTL the change is the ``DEFAULTS`` constant of the configuration
+unit (``grade1200_eco/rtl.patch``), which resets the pending and active
+sets. The next set has no reset. Each field changes in one bit (``u`` from 2
+to 3 sets bit 51, ``E`` from 64 to 96 sets bit 25, the limit from 40 to 32
+clears bit 44), so six flops change. Synthesis keeps the reset values
+nowhere else, since the register tables of 2.1's synthesis and of the
+patched RTL's differ only in these six registers' resets.
+
+Gates
+-----
+
+Every flop is an SDFHx1 with only a ``QN`` output, so ``pending[b]`` is fed
+from ``cfg_data[b]``'s ``QN`` (``cfg_n``), through ``NOR2(cfg_n, rst)`` where
+it resets to 0 and ``NAND2(cfg_n, rst_n)`` where it resets to 1, with
+``rst`` and ``rst_n`` taken from per-bit inverter copies of
+``sequencer.config_reset``.
+``active[b]`` is fed by an AO32 whose terms the reset already holds at 0.
+Each flop gets one two-input spare gate that passes the old next value
+while the reset is low and gives the new reset value while it is high:
+
+* pending sets (bits 51, 25): a ``NAND2(cfg_n, rst_n)`` drives D, and the
+  old NOR2's output is cut,
+* pending clear (bit 44): a ``NOR2(cfg_n, rst)`` drives D, and the old
+  NAND2's output is cut,
+* active sets (bits 51, 25): an ``OR2(ao32, rst)`` goes between the AO32
+  and D, for bit 25 ahead of the hold buffer ``hold10033``, which stays,
+* active clear (bit 44): a ``NOR2(ao32, rst)`` drives D in place of the
+  inverter behind the AO32, whose output is cut.
+
+The new gates share the reset nets of the old pending gates, which stay in
+place with their outputs cut. ``rst_n`` (``net4039``, from the inverter
+``remap4056``) of the old ``pending[44]`` NAND2 feeds the new NAND2s, and
+``rst`` (``net4078``) of the old ``pending[51]`` NOR2 feeds the NOR2s and
+OR2s. Neither clear needs an inverted reset, and the pending sets take
+theirs from an existing inverter, so the ECO adds no inverter.
+
+The script takes the nearest free spare of each kind. A cluster holds one
+OR2, so the gates come from two clusters, ``control_2`` and ``control_3``.
+Used gates keep their ``spare_`` names, because the project's checks count
+a cell as a spare only while its inputs are tied, and release 2.1's rename
+rule is meant for spare flops. The six flops keep 2.1's names with the old
+reset in the suffix (for example ``configuration.pending[51]$_SDFFE_PP0P_``),
+which the equivalence check pairs by register.
+
+Slack into each D pin on the extracted layouts with 5% OCV, as at
+sign-off, release 2.1 / 2.2 (``build/grade_eco/eco/changes.txt`` and
+``flop_slack.txt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 9 9 12 12 12 12
+
+   * - Flop
+     - Spare gate
+     - Distance (um)
+     - Reset net
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Setup FF (ps)
+     - Hold FF (ps)
+   * - ``pending[51]``
+     - ``spare_control_2_nand1``
+     - 6.26
+     - ``net4039``
+     - 459.4 / 485.7
+     - 68.9 / 67.3
+     - 631.2 / 647.5
+     - 29.5 / 29.3
+   * - ``active[51]``
+     - ``spare_control_2_or0``
+     - 12.47
+     - ``net4078``
+     - 341.1 / 293.2
+     - 62.3 / 103.3
+     - 577.5 / 553.8
+     - 23.1 / 43.6
+   * - ``pending[25]``
+     - ``spare_control_3_nand1``
+     - 6.26
+     - ``net4039``
+     - 460.5 / 486.4
+     - 62.1 / 65.0
+     - 632.6 / 647.4
+     - 25.6 / 27.4
+   * - ``active[25]``
+     - ``spare_control_3_or0``
+     - 7.83
+     - ``net4078``
+     - 304.9 / 264.3
+     - 85.4 / 120.6
+     - 555.3 / 535.1
+     - 33.0 / 50.7
+   * - ``pending[44]``
+     - ``spare_control_2_nor1``
+     - 4.21
+     - ``net4078``
+     - 536.9 / 402.9
+     - 54.4 / 67.2
+     - 672.5 / 603.4
+     - 22.2 / 29.8
+   * - ``active[44]``
+     - ``spare_control_2_nor0``
+     - 9.07
+     - ``net4078``
+     - 315.4 / 279.3
+     - 60.7 / 94.6
+     - 561.4 / 545.3
+     - 24.3 / 40.7
+
+The added gate costs an active flop 36 to 48 ps of setup at SS and adds 34
+to 41 ps of hold. The worst of the six keeps 264.3 ps of setup at SS and
+27.4 ps of hold at FF.
+
+Routing and masks
+-----------------
+
+No cell is added, removed, moved or resized, and the fill is untouched. The
+16 nets with a new or moved pin are routed again incrementally and every
+other wire stays, which adds 102.930 um to the 403,236.322 um of release
+2.1. A flat comparison of the two GDS files (``grade1200_eco/gds_layers.py``)
+finds eight changed masks (M2, V1, V2, M3, V3, M4, V4 and M5), while M1, V0,
+the base layers and every cell placement stay.
+
+The clock tree stays too, so release 2.2 keeps 2.1's deeper tree (design
+review results, L2) and its thin setup margin at sign-off, which only a new
+layout could win back. The flow reads +4.8 ps of setup and +7.9 ps of hold,
+as for 2.1, and the sign-off +1.1 ps of setup at SS and +8.2 ps of hold at
+FF (run r13).

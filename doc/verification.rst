@@ -1344,3 +1344,160 @@ Run record r11 gives the faults run. The release run of run r12 caught
 all 17 again with the same catches; ``sram_clock_as_2_0`` still fails
 hold at FF by only 0.1 ps at one endpoint, on a layout that is r11's
 byte for byte, so its margin stays a weakness of that fault.
+
+Release 2.2
+===========
+
+Release 2.2 has release 2.1's RTL with new reset values for ``u``, ``E``
+and the divergence limit. Its copy applies ``grade1200_eco/model.patch``
+and ``tests.patch`` and writes the cases again. The model's reset set
+(``RESET_CONFIG``) takes the new values, while the field defaults of
+``Config`` stay 2.1's, so every case sends the packets it sent before.
+
+Reset case
+----------
+
+The sign-off allows twelve bench runs and all twelve are in use, so the new
+values are tested inside the reset run. Its case now opens with a directed
+frame that no packet precedes (beats 0 to 2047), then sends
+``RESET_START`` and frame 1, and resets after beat 3971, in input line 7 of
+frame 1. A second directed frame follows at beats 4356 to 6403 with no
+packet since the reset. Both are 256 pixels wide with eight input lines, so
+they give map lines 0 and 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Field
+     - What only the 2.2 value gives, in both frames
+   * - ``u``
+     - Noisy pixels in map line 1 are rejected at 3 and valid at 2, at
+       columns 64 and 130 after power-on and 130 and 252 after the reset.
+       Word 320 is ``015e9`` (valid 0, -5.75 pixels, best cost 5).
+   * - ``E``
+     - A plane at -6 pixels over columns 64 to 95 gives line report 0 an
+       edge count of 33 (1 with a zone of 64) and line report 1 its edge
+       flag (31 against 0).
+   * - ``divergence_limit``
+     - A plane at +9 pixels over columns 96 to 129 puts the far percentile
+       of both map lines at 36 quarter pixels, so line reports 0 and 1 and
+       the frame report carry the divergence flag at 32 and not at 40.
+
+The generator's ``check_reset`` requires that release 2.1's values, and
+each field put back alone, change the outputs of both frames. Under such a
+fault the bench stops in frame 0, so only the model checks the frame after
+the reset.
+
+Other cases
+-----------
+
+The workload, scenes, widths and rptstall cases send no packet before their
+first frame, which now runs under the new values (backpressure and gaps
+reuse the scenes case):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Valid fraction, 2.1 / 2.2
+     - Words changed
+     - Reports changed
+   * - workload
+     - 0.993 / 0.992
+     - 5
+     - 2 of 2
+   * - scenes
+     - 0.895 / 0.882
+     - 25
+     - 4 of 10
+   * - widths
+     - 0.965 / 0.964
+     - 27
+     - 16 of 56
+   * - rptstall
+     - 0.902 / 0.882
+     - 53
+     - 18 of 22
+
+The reset case grows from 4616 beats, 1536 words and 8 reports to 6408,
+1792 and 10. In the workload ``u`` rejects five more words and the edge
+count rises from 61 to 93 a line, while its far percentile (231 quarter
+pixels) lies above both limits. Its power at TT is 79.141 mW against 2.1's 79.138 mW (run r13).
+
+Results
+-------
+
+``make grade-eco-bench`` passes. The twelve runs take 3.30 s and give 13
+cycles on every measured word (995 in the reset run). Coverage (959 of 959
+lines, 405 of 406 branches) and the default mutant draw (27 of 30 with one
+proved equivalent, 19 of 20 in the control logic, survivors 4, 12, 27 and
+100) are those of release 2.1, verdict for verdict.
+
+With 2.1's values put back in the RTL, ``--only bench`` fails the reset run
+in every case. All three values and ``u`` alone stop it at ``disparity word
+320 (frame 0 map line 1 column 64): expected 015e9, got 017e9``, and ``E``
+and the limit alone at report 0 (an edge count of 1 against 33, and no
+divergence flag). The runs of the other cases with a first frame under the
+defaults fail too, except that ``E`` alone passes rptstall and the limit
+alone fails only rptstall.
+
+Netlists, equivalence and layout
+--------------------------------
+
+The sign-off repeats the twelve runs on the patched RTL synthesized again
+and on the ECO's final netlist, with 13 cycles required on both. The active
+set's reset value reaches no port, because active takes pending at the
+first start of frame, before any output depends on it. That half is proved
+and not tested: the sign-off's equivalence check covers the next states,
+resets and sets of all 12,653 registers, and ``make grade-eco-equivalence``
+proves the final netlist equal to the patched RTL. The six flops keep
+release 2.1's cell names, whose suffix names the reset value that synthesis
+saw (``$_SDFFE_PP0P_`` or ``$_SDFFE_PP1P_``), so the proof's copy of the
+netlist gives them the names that synthesis of the patched RTL gives them
+(``grade1200_eco/proof_names.py``). Without that copy the proof found no
+relation between the registers and gave no answer, with the hints of either
+release's synthesis. The same job with release 2.1's RTL against 2.2's
+netlist ends as not equivalent, which shows that the proof sees the
+change.
+
+The ``[frozen]`` table keeps release 2.1's ports, pins, pin order, outline,
+placement, base layers and clock tree (7 of 7 in run r13), and the
+goals hold cells added, removed, resized and moved at 0 and nets routed
+again at 16 or fewer. The default DRC draw checks 65 of the 322 windows, about a
+fifth, and run r13 drew all three windows that the rerouted nets
+cross by its third draw (the default and seeds 2 and 3). Five draws
+(seeds 2 to 5 beside the default) passed and took 163 of the 322 windows.
+
+Planted faults of release 2.2
+-----------------------------
+
+The configuration plants 17 faults: eight of release 2.2, the two of
+release 1.1 that still apply, and seven of release 2.1's faults of the
+project's own checks, on the ECO layout. Those of release 2.2 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - What is planted
+     - Caught by
+   * - ``defaults_of_2_1``, ``uniqueness_of_2_1``, ``edge_zone_of_2_1``,
+       ``divergence_limit_of_2_1``
+     - release 2.1's values in the RTL, all three or one field (review
+       finding M2)
+     - ``bench:run/test=reset``
+   * - ``new_cell_on_fillers``
+     - the first gate placed as a new cell on filler sites (M1)
+     - ``frozen:base_layers``
+   * - ``pending_flops_only``
+     - the ECO of the three pending flops only (M3)
+     - ``equiv``
+   * - ``layout_of_2_1_equiv``, ``layout_of_2_1_gatesim``
+     - release 2.1's final layout in 2.2's place (M3)
+     - ``equiv``, ``gatesim:final/test=reset``
+
+The layout faults name no frozen item, which passes by construction when
+the start is the layout itself. Beyond the earlier lists, release 2.2
+leaves untested the active set's reset values, the frame after the reset
+under a fault, and the DRC windows that the draw leaves out.

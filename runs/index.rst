@@ -10,8 +10,9 @@ gives the sign-off command's figures from the extracted layout, with hold at
 the worse of SS and FF. ``runs/signoff.csv`` holds the figures that the
 last recorded sign-off run of each configuration wrote (r06 for
 ``dismon``, r07 for ``dismon_recovery``, r09 for ``dismon_1200``, r11 for
-``dismon_1200_lp``). Runs r09 to r11 and the figures of r12 are at the
-grade's period of 833 ps, the others at 941 ps.
+``dismon_1200_lp``, r13 for ``dismon_1200_eco``). Runs r09 to r11, the
+figures of r12 and run r13 are at the grade's period of 833 ps, the others
+at 941 ps.
 
 .. list-table::
    :header-rows: 1
@@ -184,3 +185,15 @@ grade's period of 833 ps, the others at 941 ps.
      - 7,833
      - 42,104
      - `r12 <r12-release-run-2-1.rst>`_
+   * - r13
+     - f14c6b5 (recorded sign-off)
+     - 32
+     - release 2.2: metal-only ECO on 2.1's final layout (six spare gates, 16 nets routed again, eight masks), whole sign-off (SIGNOFF PASS, recorded), five DRC draws
+     - +1.1
+     - 0
+     - +8.2
+     - as r11
+     - 0
+     - 7,833
+     - 42,104
+     - `r13 <r13-release-2-2.rst>`_

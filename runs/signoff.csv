@@ -38,6 +38,26 @@ dismon_1200,setup_slack_ns,0.024462
 dismon_1200,synth_cells,36310
 dismon_1200,timed_endpoints,53296
 dismon_1200,wire_length_um,397067
+dismon_1200_eco,bench_busy_end_ns,51405.7
+dismon_1200_eco,bench_busy_start_ns,229.492
+dismon_1200_eco,bench_idle_end_ns,54432
+dismon_1200_eco,bench_idle_start_ns,52766
+dismon_1200_eco,bench_latency_max_cycles,13
+dismon_1200_eco,bench_latency_min_cycles,13
+dismon_1200_eco,bench_mpixel_per_s,265.625
+dismon_1200_eco,cell_area_um2,7832.93
+dismon_1200_eco,core_area_um2,30019.1
+dismon_1200_eco,die_area_um2,30792.8
+dismon_1200_eco,excepted_endpoints,0
+dismon_1200_eco,exceptions,2
+dismon_1200_eco,hold_slack_ns,0.008217
+dismon_1200_eco,mpixel_per_s_at_1200_mhz,300
+dismon_1200_eco,period_ns,0.833
+dismon_1200_eco,power_mw,79.1412
+dismon_1200_eco,setup_slack_ns,0.001077
+dismon_1200_eco,synth_cells,36317
+dismon_1200_eco,timed_endpoints,53296
+dismon_1200_eco,wire_length_um,402930
 dismon_1200_lp,bench_busy_end_ns,51405.7
 dismon_1200_lp,bench_busy_start_ns,229.492
 dismon_1200_lp,bench_idle_end_ns,54432.8
