@@ -166,8 +166,10 @@ early: $(FLOW)/place/dismon.odb
 # Whole sign-off: every stage from the sources to GDS and the hand-off views, then every check
 # of each release's configuration in both modes, and the project's own checks. Release 1.0's
 # layout and every release's source copy come first, since the other releases start from them.
-# The releases then run in three lanes side by side, each lane's releases one after another:
-# 1.0 and its ECO 1.1, the 1.2 GHz grade 2.0, and its recovery 2.1 with the metal-only ECO 2.2.
+# The releases then run in two lanes side by side, each lane's releases one after another: 1.0,
+# its ECO 1.1 and the 1.2 GHz grade 2.0 in one, and the grade's recovery 2.1 with its metal-only
+# ECO 2.2 in the other. The lanes take about as long as each other, and a third would not end
+# sooner than the second, whose releases depend on each other.
 # Each release runs even when one before it fails, and the target fails if any did.
 SIGNOFF_LOGS := build/signoff/lanes
 SIGNOFF_RELEASES := 1.0 1.0-own 1.1 2.0 2.1 2.2
@@ -175,27 +177,24 @@ signoff_step = $(MAKE) -j 1 --no-print-directory $(2); echo $$? > $(SIGNOFF_LOGS
 
 signoff: $(FLOW)/final/dismon.gds $(FLOW)/final/dismon.png grade-eco-source
 	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	-$(MAKE) --no-print-directory -j 3 signoff-lane-1 signoff-lane-2 signoff-lane-3
-	@for lane in 1 2 3; do echo "== lane $$lane"; cat $(SIGNOFF_LOGS)/lane-$$lane.log; done
+	-$(MAKE) --no-print-directory -j 2 signoff-lane-1 signoff-lane-2
+	@for lane in 1 2; do echo "== lane $$lane"; cat $(SIGNOFF_LOGS)/lane-$$lane.log; done
 	@status=0; for release in $(SIGNOFF_RELEASES); do \
 	  code=$$(cat $(SIGNOFF_LOGS)/$$release.status 2>/dev/null || echo "did not run"); \
 	  echo "release $$release: exit $$code"; [ "$$code" = 0 ] || status=1; \
 	done; exit $$status
 
-.PHONY: signoff-1.0 signoff-lane-1 signoff-lane-2 signoff-lane-3
+.PHONY: signoff-1.0 signoff-lane-1 signoff-lane-2
 signoff-1.0: handoff equivalence-final
 	signoff run signoff/dismon.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-lane-1:
 	{ $(call signoff_step,1.0,signoff-1.0); $(call signoff_step,1.0-own,own-checks); \
-	  $(call signoff_step,1.1,eco-signoff); } > $(SIGNOFF_LOGS)/lane-1.log 2>&1
+	  $(call signoff_step,1.1,eco-signoff); $(call signoff_step,2.0,grade-signoff); } > $(SIGNOFF_LOGS)/lane-1.log 2>&1
 
 signoff-lane-2:
-	{ $(call signoff_step,2.0,grade-signoff); } > $(SIGNOFF_LOGS)/lane-2.log 2>&1
-
-signoff-lane-3:
 	{ $(call signoff_step,2.1,grade-lp-signoff); $(call signoff_step,2.2,grade-eco-signoff); } \
-	  > $(SIGNOFF_LOGS)/lane-3.log 2>&1
+	  > $(SIGNOFF_LOGS)/lane-2.log 2>&1
 
 clean-flow:
 	rm -rf $(FLOW)
