@@ -164,37 +164,58 @@ early: $(FLOW)/place/dismon.odb
 	signoff run signoff/dismon.toml --early $(FLOW)/place/dismon.def
 
 # Whole sign-off: every stage from the sources to GDS and the hand-off views, then every check
-# of each release's configuration in both modes, and the project's own checks. Release 1.0's
-# layout and every release's source copy come first, since the other releases start from them.
-# The releases then run in two lanes side by side, each lane's releases one after another: 1.0,
-# its ECO 1.1 and the 1.2 GHz grade 2.0 in one, and the grade's recovery 2.1 with its metal-only
-# ECO 2.2 in the other. The lanes take about as long as each other, and a third would not end
-# sooner than the second, whose releases depend on each other.
-# Each release runs even when one before it fails, and the target fails if any did.
+# of each release's configuration in both modes, and the project's own checks, for all five
+# releases. Release 1.0's layout and every release's source copy come first. A sign-off run
+# takes up to about 28 GB (run r13) and two side by side ran out of memory, so the sign-off runs
+# go one at a time in release order. Beside them a second lane builds each release's layout,
+# proof and views before its sign-off needs them, and then runs every release's own checks.
 SIGNOFF_LOGS := build/signoff/lanes
-SIGNOFF_RELEASES := 1.0 1.0-own 1.1 2.0 2.1 2.2
-signoff_step = $(MAKE) -j 1 --no-print-directory $(2); echo $$? > $(SIGNOFF_LOGS)/$(1).status
+SIGNOFF_RELEASES := 1.0 1.1 2.0 2.1 2.2
+
+define release_build
+$(MAKE) -j 1 --no-print-directory $(2) > $(SIGNOFF_LOGS)/$(1).build.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$(1).built
+endef
+
+define release_signoff
+while [ ! -f $(SIGNOFF_LOGS)/$(1).built ]; do sleep 20; done; \
+if [ "$$(cat $(SIGNOFF_LOGS)/$(1).built)" = 0 ]; then \
+  signoff run $(2) -j $(THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(1).signoff.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$(1).signed; \
+else echo "not run: its build failed" > $(SIGNOFF_LOGS)/$(1).signed; fi
+endef
+
+define release_checks
+$(MAKE) -j 1 --no-print-directory $(2) > $(SIGNOFF_LOGS)/$(1).checks.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$(1).checked
+endef
 
 signoff: $(FLOW)/final/dismon.gds $(FLOW)/final/dismon.png grade-eco-source
 	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	-$(MAKE) --no-print-directory -j 2 signoff-lane-1 signoff-lane-2
-	@for lane in 1 2; do echo "== lane $$lane"; cat $(SIGNOFF_LOGS)/lane-$$lane.log; done
-	@status=0; for release in $(SIGNOFF_RELEASES); do \
-	  code=$$(cat $(SIGNOFF_LOGS)/$$release.status 2>/dev/null || echo "did not run"); \
-	  echo "release $$release: exit $$code"; [ "$$code" = 0 ] || status=1; \
-	done; exit $$status
+	-$(MAKE) --no-print-directory -j 2 signoff-runs signoff-builds
+	@for release in $(SIGNOFF_RELEASES); do for part in build signoff checks; do \
+	  echo "== release $$release, $$part"; cat $(SIGNOFF_LOGS)/$$release.$$part.log 2>/dev/null; done; done
+	@status=0; for release in $(SIGNOFF_RELEASES); do for part in built signed checked; do \
+	  code=$$(cat $(SIGNOFF_LOGS)/$$release.$$part 2>/dev/null || echo "did not run"); \
+	  echo "release $$release $$part: exit $$code"; [ "$$code" = 0 ] || status=1; \
+	done; done; exit $$status
 
-.PHONY: signoff-1.0 signoff-lane-1 signoff-lane-2
-signoff-1.0: handoff equivalence-final
-	signoff run signoff/dismon.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+.PHONY: signoff-runs signoff-builds
+signoff-runs:
+	$(call release_signoff,1.0,signoff/dismon.toml); \
+	$(call release_signoff,1.1,$(ECO_CONFIG)); \
+	$(call release_signoff,2.0,$(GRADE_CONFIG)); \
+	$(call release_signoff,2.1,$(LP_CONFIG)); \
+	$(call release_signoff,2.2,$(METAL_CONFIG))
 
-signoff-lane-1:
-	{ $(call signoff_step,1.0,signoff-1.0); $(call signoff_step,1.0-own,own-checks); \
-	  $(call signoff_step,1.1,eco-signoff); $(call signoff_step,2.0,grade-signoff); } > $(SIGNOFF_LOGS)/lane-1.log 2>&1
-
-signoff-lane-2:
-	{ $(call signoff_step,2.1,grade-lp-signoff); $(call signoff_step,2.2,grade-eco-signoff); } \
-	  > $(SIGNOFF_LOGS)/lane-2.log 2>&1
+signoff-builds:
+	$(call release_build,1.0,handoff equivalence-final); \
+	$(call release_build,1.1,eco-layout eco-equivalence eco-handoff); \
+	$(call release_build,2.0,grade-layout grade-equivalence grade-handoff); \
+	$(call release_build,2.1,grade-lp-layout grade-lp-equivalence grade-lp-handoff); \
+	$(call release_build,2.2,grade-eco-layout grade-eco-equivalence grade-eco-handoff); \
+	$(call release_checks,1.0,own-checks); \
+	$(call release_checks,1.1,eco-checks); \
+	$(call release_checks,2.0,grade-checks); \
+	$(call release_checks,2.1,grade-lp-checks); \
+	$(call release_checks,2.2,grade-eco-checks)
 
 clean-flow:
 	rm -rf $(FLOW)
