@@ -1629,8 +1629,12 @@ OR2, so the gates come from two clusters, ``control_2`` and ``control_3``.
 Used gates keep their ``spare_`` names, because the project's checks count
 a cell as a spare only while its inputs are tied, and release 2.1's rename
 rule is meant for spare flops. The six flops keep 2.1's names with the old
-reset in the suffix (for example ``configuration.pending[51]$_SDFFE_PP0P_``),
-which the equivalence check pairs by register.
+reset in the suffix (for example ``configuration.pending[51]$_SDFFE_PP0P_``).
+The sign-off's equivalence check pairs them with the registers of the
+patched RTL's synthesis all the same, but the flow's own proof found no
+relation between the registers until its copy of the netlist gave the six
+flops the names of that synthesis (``grade1200_eco/proof_names.py``, run
+r13).
 
 Slack into each D pin on the extracted layouts with 5% OCV, as at
 sign-off, release 2.1 / 2.2 (``build/grade_eco/eco/changes.txt`` and

@@ -166,6 +166,10 @@ Own checks
    check_floorplan: build/grade_eco/final/dismon.def passes
    PASS check-sram-derate: setup at SS through the SRAMs +44.1 ps with their delays 1.50 times late (at least 0)
 
+``make check-ports PORT_VIEWS=handoff-2.2`` passed, with the smallest
+setup slack at the pins 12.6 ps (``m_axis_rpt_tready`` at SS) and the
+smallest hold slack 31.2 ps (``scan_in`` at FF), as in ``handoff-2.1``.
+
 The Vt and gating checks count the six used spare gates as design cells
 (41,886 cells against 41,880 in 2.1, 218 spares set apart against 224).
 
