@@ -11,7 +11,8 @@ metal-only ECO on the final layout of release 2.1 (commit c86abf7). After
 the first complete configuration packet the block behaves as 2.1 cycle for
 cycle. Its figures come from run r13, the sign-off with
 ``signoff/dismon_1200_eco.toml``, which holds release 2.2 to release 2.1's
-limits and to 2.1's frozen layout.
+limits and to 2.1's frozen layout. Release 2.2 is commit abf365f, which
+the release run r14 rebuilt and signed off with the four earlier releases.
 
 What changed
 ------------

@@ -11,7 +11,7 @@ the worse of SS and FF. ``runs/signoff.csv`` holds the figures that the
 last recorded sign-off run of each configuration wrote (r06 for
 ``dismon``, r07 for ``dismon_recovery``, r09 for ``dismon_1200``, r11 for
 ``dismon_1200_lp``, r13 for ``dismon_1200_eco``). Runs r09 to r11, the
-figures of r12 and run r13 are at the grade's period of 833 ps, the others
+figures of r12 and runs r13 and r14 are at the grade's period of 833 ps, the others
 at 941 ps.
 
 .. list-table::
@@ -197,3 +197,15 @@ at 941 ps.
      - 7,833
      - 42,104
      - `r13 <r13-release-2-2.rst>`_
+   * - r14
+     - abf365f (release run)
+     - 32
+     - release run of 1.0 to 2.2 from a clean checkout (SIGNOFF PASS with --release for all five, own checks passed, 219 minutes, sign-off runs one at a time after a first attempt with two side by side ran out of memory), r13's layout rebuilt byte for byte, release 2.2
+     - +1.1
+     - 0
+     - +8.2
+     - as r11
+     - 0
+     - 7,833
+     - 42,104
+     - `r14 <r14-release-run-2-2.rst>`_
