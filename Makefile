@@ -242,3 +242,4 @@ include eco/recovery/eco.mk
 include grade1200/grade.mk
 include grade1200_lp/grade_lp.mk
 include grade1200_eco/grade_eco.mk
+include uhd/uhd.mk

@@ -522,3 +522,112 @@ allow. The input's ``tready`` needs ``s_axis_tvalid`` to keep a fixed
 latency from acceptance, and the output ``tvalid`` needs ``rst_n`` to be
 low in the first cycle of reset, before a reset copy can act. Both paths
 are timed against the port budgets like any other input path.
+
+Release 3.0, the UHD derivative
+===============================
+
+Release 3.0 has release 1.0's ports, widths, timing and reset, and all
+that is given above holds for it except the widths below and the report
+layout. A legal frame has lines of 128 to 3840 pixels, all of one width,
+and up to 2160 lines. The configuration packet is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Releases 1.1 to 2.2
+     - Release 3.0
+   * - legal line width
+     - 128 to 1920 pixels
+     - 128 to 3840 pixels
+   * - a line ends without ``tlast`` after pixel
+     - 2048
+     - 4096
+   * - frame width held modulo
+     - 2048
+     - 4096
+   * - map line numbers and counts modulo
+     - 2048
+     - 4096
+   * - frame number modulo
+     - 256
+     - 64
+
+Each item of "Streams that break the rules" holds with 4096 in place of
+2048. A frame of lines longer than 3840 pixels, up to 4096, gives N words a
+line as a legal frame does, and a first line of 4096 pixels puts every
+column in the edge zones.
+
+Line report of release 3.0 (``tlast = 0``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [10:0]
+     - map line number within the frame, bits [10:0]
+   * - [11]
+     - empty (no valid word)
+   * - [12]
+     - edge-zone flag
+   * - [13]
+     - divergence flag
+   * - [14]
+     - depth-budget flag
+   * - [15]
+     - map line number, bit 11
+   * - [24:16]
+     - ``near`` percentile, quarter pixels, signed (0 when empty)
+   * - [33:25]
+     - ``far`` percentile (0 when empty)
+   * - [44:34]
+     - valid word count, bits [10:0]
+   * - [55:45]
+     - edge-zone count, bits [10:0]
+   * - [61:56]
+     - frame number, modulo 64
+   * - [62]
+     - valid word count, bit 11
+   * - [63]
+     - edge-zone count, bit 11
+
+Frame report of release 3.0 (``tlast = 1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [10:0]
+     - map lines in the frame, bits [10:0]
+   * - [11]
+     - some line was empty
+   * - [12]
+     - some line had the edge-zone flag
+   * - [13]
+     - some line had the divergence flag
+   * - [14]
+     - some line had the depth-budget flag
+   * - [15]
+     - map lines in the frame, bit 11
+   * - [24:16]
+     - least ``near`` over the non-empty lines (0 if none)
+   * - [33:25]
+     - greatest ``far`` over the non-empty lines (0 if none)
+   * - [44:34]
+     - lines with at least one of the three flags, bits [10:0]
+   * - [55:45]
+     - empty lines, bits [10:0]
+   * - [61:56]
+     - frame number, modulo 64
+   * - [62]
+     - lines with a flag, bit 11
+   * - [63]
+     - empty lines, bit 11
+
+Every field of releases 1.0 to 2.2 keeps its bits, so a reader that masks
+bits 15 and 63:62 and takes the frame number modulo 64 reads an HD stream
+of release 3.0 as it reads release 2.2's. The frame number is the one
+difference that an HD stream shows: from the 65th frame after reset,
+bits 63:62 are 0 where release 2.2 gives the frame number's top bits.

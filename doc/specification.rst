@@ -1720,3 +1720,127 @@ review results, L2) and its thin setup margin at sign-off, which only a new
 layout could win back. The flow reads +4.8 ps of setup and +7.9 ps of hold,
 as for 2.1, and the sign-off +1.1 ps of setup at SS and +8.2 ps of hold at
 FF (run r13).
+
+Release 3.0, the UHD derivative
+===============================
+
+Release 3.0 is a second hard macro for the analyzer's UHD inputs. Each
+instance takes lines of 128 to 3840 pixels and frames of up to 2160 lines,
+so one instance carries 2160p30, which is 3840 x 2160 x 30 = 248.8 Mpixel/s
+of active video. At 32 lanes and 1.0625 GHz the block gives
+1062.5 x 32 / 128 = 265.6 Mpixel/s, so the clock (941 ps), the lane count,
+the census, the 128 candidates, the winner pipeline, the histogram, the
+monitor, release 1.1's recovery, release 2.2's power-on defaults and the 13
+cycles of latency stay as they are. The ports, their widths and their order
+are release 1.0's. Release 2.2's line SRAMs hold two lines of up to 2048
+pixels each, so the derivative gets new line memories and, with them, a new
+outline. The RTL, model, testbench and case generator of the derivative are
+release 2.2's with the patches in ``uhd/``, which make applies to a copy.
+
+Line memories
+-------------
+
+Six ``fakeram7_256x256`` (33.25 x 84 um) replace the six
+``fakeram_256x128``, three per eye. A word holds the same 16 columns of two
+lines, so column ``c`` is in word ``c / 16`` (``c[11:4]``), in byte
+``p = c mod 16`` of each half. A 3840-pixel line pair fills 240 words and
+the 256 words reach 4096 columns. The two halves keep release 2.2's order
+(the newer line in bits [255:128], pixel ``p`` of a half at bits
+``[8p + 7 : 8p]``), and the lines move down by one SRAM at each write-back
+as before. Line ``n`` is gathered in a 128-bit line word in flops.
+
+The slot schedule is release 2.2's (see Census front end). Every slot that
+carries a pixel reads the word of its column from all three SRAMs in
+phase 1, because the window needs the six older rows of every column and
+the read data is valid only in the cycle after a read. A slot writes the
+word back in phase 2 when it ends a word, at ``c mod 16 = 15`` or at the
+line's last pixel. A 3840-pixel line therefore costs each SRAM 3,840 reads
+and 240 writes. Per 16 columns a 256x256 moves 1.89 times the bits of a
+256x128, and the limits' 5 mW for each 256x256 in the IR-drop check rests
+on that count (design review U3). The project's own simulation model of
+the new macro (``uhd/models/fakeram7_256x256.sv``) replaces the word on a
+write and gives X in every cycle that does not follow a read, as the models
+of the other two macros do.
+
+The histogram keeps its two ``fakeram7_256x32``. A bin counts at most 4,096
+words, which fits its 16 bits.
+
+Widths
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Release 2.2
+     - Release 3.0
+   * - column, line pixel count, frame width
+     - 11 bits, modulo 2048
+     - 12 bits, modulo 4096
+   * - overlong-line rule: a line ends after its Nth pixel
+     - N = 2048
+     - N = 4096
+   * - input line index, map line number, map lines in a frame
+     - 11 bits, up to 2047
+     - 12 bits, up to 4095
+   * - valid word count of a line, percentile ranks
+     - 11 bits
+     - 12 bits
+   * - edge-zone count of a line, flagged and empty lines of a frame
+     - 11 bits
+     - 12 bits
+   * - frame number in a report
+     - 8 bits, modulo 256
+     - 6 bits, modulo 64
+   * - ``E`` in the configuration packet
+     - 11 bits
+     - 11 bits (unchanged)
+
+A line of 4096 pixels makes at most 4,090 valid words, because the first
+six columns are never valid, so 12 bits hold every count. The percentile
+rank is ``floor(valid x p / 1024)`` on a 22-bit product, as before. A frame
+of more than 4,101 lines wraps its line numbers and counts modulo 4096, as
+release 2.2 wraps them modulo 2048. The edge zones are columns below ``E``
+and columns at or above ``(W mod 4096) - E``, with ``W`` the frame width.
+
+Report layout
+-------------
+
+Three report fields need a twelfth bit and only bit 15 is free, so the
+frame number gives up its top two bits. Every field of release 2.2 keeps its
+bits, and the new top bits go in bit 15 and bits 63:62 (design review U4).
+This changes the report for HD streams too: the 65th frame after reset
+reports frame number 0, where release 2.2 reports 64. The interface
+specification gives the layout beside release 2.2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Line report
+     - Frame report
+   * - 15
+     - bit 11 of the map line number
+     - bit 11 of the map lines in the frame
+   * - 62
+     - bit 11 of the valid word count
+     - bit 11 of the lines with a flag
+   * - 63
+     - bit 11 of the edge-zone count
+     - bit 11 of the empty lines
+   * - [61:56]
+     - frame number, modulo 64
+     - frame number, modulo 64
+
+Verification
+------------
+
+The bench keeps its twelve runs, and the derivative's cases go into
+existing ones (design review U5). Lines of 3840 pixels, a line of more than
+4096 pixels and a long frame of 128-pixel lines are added, and every
+widened field reaches a value above 2047 in some run. The map line number
+of input line ``n`` is ``n - 6``, so map line 2048 needs a frame of 2,055
+lines, one more than the review's figure of 2,054, which gives map lines 0
+to 2047 and a count of 2,048. Every case's expected files come from the
+patched model. Mutants and coverage run on the derivative's RTL at the same
+bars as release 2.2, in CI.

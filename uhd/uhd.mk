@@ -1,0 +1,66 @@
+# Release 3.0: the UHD derivative, lines of up to 3840 pixels in 256x256 line SRAMs, at 941 ps
+
+UHD_DIR ?= build/uhd
+UHD_SOURCE := $(UHD_DIR)/source
+UHD_PATCHES ?= $(addprefix uhd/,$(UHD_PATCH_NAMES))
+UHD_PATCH_NAMES ?= constraints.patch flow.patch rtl.patch model.patch tests.patch bench.patch
+UHD_FILES := $(wildcard uhd/models/*.sv uhd/flow/*.tcl)
+UHD_CONFIG := signoff/dismon_uhd.toml
+UHD_FLOW := $(abspath $(UHD_DIR))
+UHD_CHECKS := $(UHD_FLOW)/checks
+
+.PHONY: uhd-source uhd-bench uhd-ci uhd-synth uhd-early uhd-place uhd-groute uhd-layout uhd-check-floorplan
+
+# Release 2.2's copy with the derivative's RTL, model, bench, constraints and flow on top. The
+# cases are written again by the patched generator. The copy is made aside and synced by
+# content, so that a stage is redone only where its inputs changed.
+uhd-source: $(UHD_DIR)/design.json
+
+$(UHD_DIR)/design.json: $(METAL_DIR)/design.json $(UHD_PATCHES) $(UHD_FILES) uhd/design.py
+	rm -rf $(UHD_DIR)/incoming && mkdir -p $(UHD_DIR)/incoming $(UHD_SOURCE)
+	rsync -a $(METAL_SOURCE)/ $(UHD_DIR)/incoming/
+	for patch in $(UHD_PATCHES); do patch -p1 -s -d $(UHD_DIR)/incoming < $$patch || exit 1; done
+	$(if $(wildcard uhd/models/*.sv),cp uhd/models/*.sv $(UHD_DIR)/incoming/models/)
+	$(if $(wildcard uhd/flow/*.tcl),cp uhd/flow/*.tcl $(UHD_DIR)/incoming/flow/)
+	cd $(UHD_DIR)/incoming && python3 model/gen_cases.py > ../cases.log 2>&1 || (tail -20 ../cases.log; exit 1)
+	rsync -rlp --checksum --delete $(UHD_DIR)/incoming/ $(UHD_SOURCE)/
+	rm -rf $(UHD_DIR)/incoming
+	python3 uhd/design.py $(UHD_SOURCE) > $@.part && mv $@.part $@
+
+# sign-off checks of the derivative's sources: lock, design, testbench, coverage, mutants
+uhd-bench: $(UHD_DIR)/design.json
+	signoff run $(UHD_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/uhd_bench
+
+# Every layout stage runs in the copy, with the flow folder moved to build/uhd. The floorplan
+# takes the order of release 1.0's pins from its final layout.
+UHD_MAKE = PINS_DEF=$(abspath $(FLOW))/final/dismon.def \
+  $(MAKE) --no-print-directory -C $(UHD_SOURCE) FLOW=$(UHD_FLOW) HANDOFF=$(UHD_FLOW)/handoff
+
+uhd-synth: $(UHD_DIR)/design.json
+	$(UHD_MAKE) $(UHD_FLOW)/synth/dismon.v
+
+# CI: the derivative's bench on the patched copy, then its early sign-off on the placed layout
+uhd-ci: uhd-bench uhd-early
+
+uhd-place: $(UHD_DIR)/design.json $(FLOW)/final/dismon.def
+	$(UHD_MAKE) $(UHD_FLOW)/place/dismon.odb $(UHD_FLOW)/place/dismon.png
+
+uhd-early: uhd-place
+	signoff run $(UHD_CONFIG) --early $(UHD_DIR)/place/dismon.def
+
+uhd-check-floorplan: uhd-place
+	cd $(UHD_SOURCE) && CHECK_DEF=$(UHD_FLOW)/place/dismon.def FLOW_DIR=$(UHD_FLOW) $(CHECKER) scripts/check_floorplan.tcl
+
+uhd-groute: $(UHD_DIR)/design.json $(FLOW)/final/dismon.def
+	$(UHD_MAKE) $(UHD_FLOW)/groute/dismon.odb
+
+uhd-layout: $(UHD_DIR)/design.json $(FLOW)/final/dismon.def
+	$(UHD_MAKE) $(UHD_FLOW)/eco/dismon.odb
+	$(MAKE) --no-print-directory $(UHD_DIR)/recover/dismon.odb
+	$(UHD_MAKE) $(UHD_FLOW)/final/dismon.gds $(UHD_FLOW)/final/dismon.png
+
+$(UHD_DIR)/recover/dismon.odb: THREADS := $(ROUTE_THREADS)
+$(UHD_DIR)/recover/dismon.odb: $(UHD_DIR)/eco/dismon.odb $(addprefix $(UHD_SOURCE)/flow/,recover.tcl setup.tcl config.tcl)
+	mkdir -p $(@D)
+	rm -f $(UHD_DIR)/final/dismon.odb
+	cd $(UHD_SOURCE) && FLOW_DIR=$(UHD_FLOW) $(call layout_run,$(UHD_FLOW)/recover/recover,flow/recover.tcl)
