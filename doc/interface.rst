@@ -556,7 +556,11 @@ and up to 2160 lines. The configuration packet is unchanged.
 Each item of "Streams that break the rules" holds with 4096 in place of
 2048. A frame of lines longer than 3840 pixels, up to 4096, gives N words a
 line as a legal frame does, and a first line of 4096 pixels puts every
-column in the edge zones.
+column in the edge zones. The line buffers of release 3.0 keep groups of
+sixteen columns (0 to 15, 16 to 31 and so on), so in the example under
+"Rows above a line" the next line sees the older rows in columns 112 to
+255, and in columns 100 to 111 a row that holds the short line's pixels of
+columns 84 to 95.
 
 Line report of release 3.0 (``tlast = 0``):
 

@@ -1798,7 +1798,8 @@ Widths
 
 A line of 4096 pixels makes at most 4,090 valid words, because the first
 six columns are never valid, so 12 bits hold every count. The percentile
-rank is ``floor(valid x p / 1024)`` on a 22-bit product, as before. A frame
+rank is ``floor(valid x p / 1024)``, bits [21:10] of a 22-bit product (21
+bits in release 2.2). A frame
 of more than 4,101 lines wraps its line numbers and counts modulo 4096, as
 release 2.2 wraps them modulo 2048. The edge zones are columns below ``E``
 and columns at or above ``(W mod 4096) - E``, with ``W`` the frame width.

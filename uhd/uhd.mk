@@ -3,7 +3,9 @@
 UHD_DIR ?= build/uhd
 UHD_SOURCE := $(UHD_DIR)/source
 UHD_PATCHES ?= $(addprefix uhd/,$(UHD_PATCH_NAMES))
-UHD_PATCH_NAMES ?= constraints.patch flow.patch rtl.patch model.patch tests.patch bench.patch
+UHD_PATCH_NAMES ?= constraints.patch flow.patch scripts.patch rtl.patch model.patch tests.patch bench.patch
+# the tool scripts of the copy read the 256x256 macro
+UHD_PATCHES += tools/uhd_macros.patch
 UHD_FILES := $(wildcard uhd/models/*.sv uhd/flow/*.tcl)
 UHD_CONFIG := signoff/dismon_uhd.toml
 UHD_FLOW := $(abspath $(UHD_DIR))

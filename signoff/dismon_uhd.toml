@@ -1,0 +1,46 @@
+include = "signoff/dismon_uhd.limits.toml"
+design = "build/uhd/design.json"
+
+[files]
+synth = "build/uhd/synth/dismon.v"
+def = "build/uhd/final/dismon.def"
+gds = "build/uhd/final/dismon.gds"
+
+[[mode]]
+name = "func"
+sdc = ["build/uhd/source/constraints/dismon.sdc"]
+vars = { dismon_mode = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["build/uhd/source/constraints/dismon.sdc"]
+vars = { dismon_mode = "shift" }
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["build/uhd/source/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["build/uhd/source/models/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the flops for scan flops after the floorplan and stitches the chains after a first placement; scan_en is 0 in functional operation"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one root clock gate's domain to another"
+
+[[retimed]]
+registers = ["group.*", "winner.term_product"]
+reason = "synthesis joins equal bits of the group stage's cost, minimum and index registers and of the winner's product register, which the check can't pair by name; the equivalence check of the flow proves the final netlist equal to the RTL, and equiv proves it equal to the synthesized one"
+
+# The derivative is a new hard macro with a new outline, and keeps release 1.0's ports and the
+# edge and order of its pins, so that the SoC's wiring to each instance is unchanged.
+[frozen]
+start = "build/flow/final/dismon.def"
+keep = ["ports", "pin_order"]
