@@ -24,6 +24,8 @@ bench["files"] = moved(bench["files"])
 bench["inc"] = moved(bench["inc"])
 bench["data"] = moved(bench["data"])
 bench.setdefault("defines", {})["CASE_ROOT"] = f'"{copy}/tests/cases"'
+# the long frames of the empty run take most of the bench time (13.7 s)
+bench["seconds"] = 14
 
 # 941 ps, as release 1.0, and the 256x256 line SRAMs
 for clock in design["clocks"]:

@@ -50,8 +50,9 @@ uhd-place: $(UHD_DIR)/design.json $(FLOW)/final/dismon.def
 uhd-early: uhd-place
 	signoff run $(UHD_CONFIG) --early $(UHD_DIR)/place/dismon.def
 
-uhd-check-floorplan: uhd-place
-	cd $(UHD_SOURCE) && CHECK_DEF=$(UHD_FLOW)/place/dismon.def FLOW_DIR=$(UHD_FLOW) $(CHECKER) scripts/check_floorplan.tcl
+# the placed layout against the floorplan and scan targets; run after uhd-place
+uhd-check-floorplan:
+	cd $(UHD_SOURCE) && CHECK_DEF=$(UHD_FLOW)/place/dismon.def $(CHECKER) scripts/check_floorplan.tcl
 
 uhd-groute: $(UHD_DIR)/design.json $(FLOW)/final/dismon.def
 	$(UHD_MAKE) $(UHD_FLOW)/groute/dismon.odb
@@ -66,3 +67,28 @@ $(UHD_DIR)/recover/dismon.odb: $(UHD_DIR)/eco/dismon.odb $(addprefix $(UHD_SOURC
 	mkdir -p $(@D)
 	rm -f $(UHD_DIR)/final/dismon.odb
 	cd $(UHD_SOURCE) && FLOW_DIR=$(UHD_FLOW) $(call layout_run,$(UHD_FLOW)/recover/recover,flow/recover.tcl)
+
+# own checks in the copy: four-state reset, scan shift through every chain, gating, Vt share,
+# utilization, idle power, the floorplan and the SRAM derate
+UHD_CHECK_VARS = CHECKS=$(UHD_CHECKS) CHECK_NETLIST=$(UHD_FLOW)/final/dismon.v \
+  CHECK_DEF=$(UHD_FLOW)/final/dismon.def START_DEF=$(UHD_FLOW)/scan/dismon.def POWER_PERIOD_NS=0.941
+
+.PHONY: uhd-checks uhd-equivalence uhd-signoff
+
+uhd-checks: uhd-layout
+	status=0; \
+	$(UHD_MAKE) $(UHD_CHECK_VARS) own-checks || status=1; \
+	$(UHD_MAKE) $(UHD_CHECK_VARS) check-xprop-whole || status=1; \
+	(cd $(UHD_SOURCE) && CHECK_DEF=$(UHD_FLOW)/final/dismon.def $(CHECKER) scripts/check_floorplan.tcl) || status=1; \
+	$(UHD_MAKE) $(UHD_CHECK_VARS) check-sram-derate || status=1; \
+	exit $$status
+
+uhd-check-%:
+	$(UHD_MAKE) $(UHD_CHECK_VARS) check-$*
+
+uhd-equivalence: uhd-layout
+	$(UHD_MAKE) equivalence-final
+
+uhd-signoff: uhd-layout uhd-equivalence
+	status=0; signoff run $(UHD_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory uhd-checks || status=1; exit $$status
