@@ -13,7 +13,7 @@ SDC := constraints/dismon.sdc
 
 all: place
 
-ci: bench place check-floorplan equivalence early eco-bench grade-ci grade-lp-ci grade-eco-ci
+ci: bench place check-floorplan equivalence early eco-bench grade-ci grade-lp-ci grade-eco-ci uhd-ci
 
 # sign-off checks that need only the sources: lock, design, testbench, coverage, mutants
 bench:

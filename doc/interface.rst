@@ -562,6 +562,10 @@ sixteen columns (0 to 15, 16 to 31 and so on), so in the example under
 255, and in columns 100 to 111 a row that holds the short line's pixels of
 columns 84 to 95.
 
+In release 3.0, ``m_axis_disp_tlast`` and ``m_axis_disp_tuser`` are 0 in
+every cycle in which ``m_axis_disp_tvalid`` is low, from the second cycle of
+a reset on. ``m_axis_disp_tdata`` is unspecified in those cycles.
+
 Line report of release 3.0 (``tlast = 0``):
 
 .. list-table::

@@ -41,8 +41,11 @@ UHD_MAKE = PINS_DEF=$(abspath $(FLOW))/final/dismon.def \
 uhd-synth: $(UHD_DIR)/design.json
 	$(UHD_MAKE) $(UHD_FLOW)/synth/dismon.v
 
-# CI: the derivative's bench on the patched copy, then its early sign-off on the placed layout
+# CI: the derivative's bench on the patched copy, then its layout through global placement, held
+# to the floorplan targets, proved equal to the RTL and given the early sign-off
 uhd-ci: uhd-bench uhd-early
+	$(MAKE) --no-print-directory uhd-check-floorplan
+	$(UHD_MAKE) equivalence
 
 uhd-place: $(UHD_DIR)/design.json $(FLOW)/final/dismon.def
 	$(UHD_MAKE) $(UHD_FLOW)/place/dismon.odb $(UHD_FLOW)/place/dismon.png
