@@ -563,8 +563,12 @@ sixteen columns (0 to 15, 16 to 31 and so on), so in the example under
 columns 84 to 95.
 
 In release 3.0, ``m_axis_disp_tlast`` and ``m_axis_disp_tuser`` are 0 in
-every cycle in which ``m_axis_disp_tvalid`` is low, from the second cycle of
-a reset on. ``m_axis_disp_tdata`` is unspecified in those cycles.
+every cycle in which ``m_axis_disp_tvalid`` is low, from the fifth cycle of
+a reset on. In the first four cycles of a reset they may still show the
+last word that the winner sent, because the reset reaches the winner and
+then the port register through two registered copies.
+``m_axis_disp_tdata`` is unspecified whenever ``m_axis_disp_tvalid`` is
+low.
 
 Line report of release 3.0 (``tlast = 0``):
 

@@ -1845,3 +1845,201 @@ lines, one more than the review's figure of 2,054, which gives map lines 0
 to 2047 and a count of 2,048. Every case's expected files come from the
 patched model. Mutants and coverage run on the derivative's RTL at the same
 bars as release 2.2, in CI.
+
+Outline
+-------
+
+The outline is sized as release 1.0's: the synthesized standard-cell area
+with 12% for scan and repair, plus the macros, at the starting utilization
+of 54%, with an aspect ratio of 1.6, rounded up to whole rows and sites.
+The core takes two more rows than the area asks for, so that the pins of
+the SRAMs flush with its north edge lie on M4 tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - standard cells at synthesis
+     - 36,949 cells, 6,427.7 um2 (release 2.2: 36,317)
+   * - macros
+     - 6 x 33.25 x 84 + 2 x 8.36 x 42 = 17,460.2 um2
+   * - core
+     - (6,427.7 x 1.12 + 17,460.2) / 0.54 = 45,665 um2 asked,
+       270.22 x 169.56 um = 45,818 um2 given
+   * - die
+     - 272.38 x 171.72 um = 46,774 um2 (1.59:1), the core 1.08 um inside
+   * - utilization after placement
+     - 55.0% (run r16)
+
+The review of the plan estimated a core of about 45,400 um2 (269.5 x
+168.4 um) and the synthesized netlist gives 45,818 um2.
+
+Floorplan
+---------
+
+The macros form one row along the north core edge, flush with it, all in
+R0 with their pins on the west side. From the west come the left eye's
+``lines45``, ``lines23`` and ``lines01``, then the right eye's three in the
+same order, then a 20 um gap of rows, and the two histogram SRAMs stacked in
+one column at the east edge, 0.48 um apart. ``lines01`` is written from the
+line word's registers and takes most hold buffers, so it stands east of the
+other two of its eye, where its channel is fed from both sides. Rows stop
+1.35 um below the macros and 0.54 um east of them, so that the rails keep
+their spacing to the macros' obstructions.
+
+A pin channel runs west of every SRAM column. Every SRAM pin lies on M4
+inside the SRAM's M4 obstruction, so its wire leaves west into the channel
+and turns south there on M3, M5 or M7, or climbs over the SRAM west of the
+channel and comes down on M5 or M7, which the SRAMs do not block. A
+channel's supply is those vertical tracks clear of the straps, of which
+global routing uses 75% (the routing adjustment). Its demand is the signal
+pins, the hold buffers at its foot and the SRAM clock buffers, and each
+channel is made just wide enough to keep the demand within 90% of the
+usable tracks (design review C3). The hold-buffer figure counts 2.2 buffers
+for every input launched by a register, release 2.1's worst rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel of
+     - Width (um)
+     - Usable tracks (of supply)
+     - Demand
+   * - ``left_front.lines45`` (no macro west of it)
+     - 13.39
+     - 608 (811)
+     - 523 pins + 22 hold + 1 clock = 546 (90%)
+   * - ``lines23`` and the right eye's ``lines45``
+     - 4.06
+     - about 975 (1,300)
+     - 546 (56%)
+   * - ``lines01`` of each eye
+     - 4.06
+     - about 975 (1,300)
+     - 523 + 304 hold + 1 = 828 (85%)
+   * - the histogram column
+     - 8.37
+     - 379 (506)
+     - 150 + 186 + 2 = 338 (89%)
+
+The plan's candidate of two SRAM rows on the north and south edges does not
+fit (design review U1). Two arrangements were judged at global route in
+run r15. One row of all eight with each histogram SRAM in its own channel
+missed nothing but left a 29 x 43 um pocket under the histogram SRAMs
+empty. The column of histogram SRAMs gave a 20 um gap of rows for the
+histogram beside its SRAMs' pins, less wire and more setup slack at global
+route in every placement seed tried, and was kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run r15)
+     - One row of eight
+     - Histogram column
+   * - placed setup WNS at SS
+     - +17.3 ps
+     - +23.4 ps
+   * - global route setup WNS, repaired
+     - +24.7 ps
+     - +31.4 ps
+   * - overflow after repair
+     - 1 track
+     - 2 tracks
+   * - wirelength
+     - 576,357 um
+     - 570,473 um
+
+The logic fills the band under the macro row and the gap of rows, in data
+flow order from west to east. Placement regions hold each unit near its
+data during global placement, and each region is sized to its cells, with
+the 12% margin, at its density. The floorplan stage prints the budget and
+stops when a region is over its density (design review C2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Units
+     - Place
+     - Cells
+     - Area with margin (um2)
+     - Rows (um2)
+     - Density (limit)
+   * - left, right
+     - census front ends
+     - strips below their own SRAMs and channels
+     - 2,009 and 2,008
+     - 357
+     - 714
+     - 50% (50%)
+   * - histogram
+     - histogram
+     - the gap of rows beside its SRAMs
+     - 1,440
+     - 241
+     - 483
+     - 50% (50%)
+   * - input
+     - input, configuration
+     - west edge, beside the ``s_axis`` pins
+     - 3,540
+     - 657
+     - 1,313
+     - 50% (50%)
+   * - output
+     - output, monitor
+     - east edge, beside the ``m_axis`` pins
+     - 1,788
+     - 339
+     - 678
+     - 50% (50%)
+   * - lanes
+     - 32 lanes in the folded order
+     - a band across the core between input and output, halfway up the
+       free rows
+     - 5,152
+     - 959
+     - 2,740
+     - 35% (35%)
+   * - root gates
+     - the four root gates and their enable flops
+     - 8 x 2.16 um at the clock pin
+     - 8
+     - 1.4
+     - 17
+     - 8% (50%)
+   * - the rest
+     - window, group stage, winner, sequencer
+     - the rows that the regions leave
+     - 21,005
+     - 4,287
+     - 17,713
+     - 24% (62%)
+
+Pins: release 1.0's pins on release 1.0's edges and in release 1.0's order
+along each edge (``s_axis_*`` west, both ``m_axis_*`` streams east, on M4
+below the macro row; ``clk``, ``rst_n``, ``scan_en``, ``scan_in`` and
+``scan_out`` on M5 about the middle of the south edge). The floorplan takes
+their places from release 1.0's final layout, keeps the west and east pins'
+heights, moves the south pins with the middle of the edge, and stops if the
+order along an edge differs from release 1.0's. The sign-off holds the
+ports and the pin order to release 1.0's (``[frozen]``).
+
+The power grid, taps, scan chains and spare cells are release 2.1's, found
+again by query on the new outline. Each SRAM gets its macro grid on its own
+M4 supply pins. The 16 scan chains are stitched by location as in release
+1.0, and 22 spare clusters (308 cells) stand in every region, the front
+ends and the histogram included.
+
+Clocking
+--------
+
+The clock structure is release 2.1's: four root gates and their enable
+flops in an 8 x 2.16 um region at the clock pin, one tree from ``clk``, the
+SRAM clock pins hung on the register tree after it is built and their
+buffers sized at global route, and hold into the SRAMs repaired at global
+route. In run r16 the registers' arrivals at SS lie between 297.8 and
+340.3 ps (mean 315.8 ps), and the 127 port registers lie within 18.0 ps of
+the mean at SS and 12.1 ps at FF, inside the 30 ps (5% of 941 ps) that the
+ports allow.
