@@ -44,3 +44,50 @@ reason = "synthesis joins equal bits of the group stage's cost, minimum and inde
 [frozen]
 start = "build/flow/final/dismon.def"
 keep = ["ports", "pin_order"]
+
+# Planted faults of the review of release 3.0: each puts one of release 2.2's widths or rules back
+# into the derivative's copy of the RTL, and the run whose stream reaches past it must fail.
+[[fault]]
+name = "uhd_read_once_per_word"
+build = "python3 uhd/faults/narrow.py read_once_per_word"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "uhd_frame_number_8_bits"
+build = "python3 uhd/faults/narrow.py frame_number_8_bits"
+fails = "bench:run/test=empty"
+
+[[fault]]
+name = "uhd_line_number_11_bits"
+build = "python3 uhd/faults/narrow.py line_number_11_bits"
+fails = "bench:run/test=empty"
+
+[[fault]]
+name = "uhd_valid_count_11_bits"
+build = "python3 uhd/faults/narrow.py valid_count_11_bits"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "uhd_edge_count_11_bits"
+build = "python3 uhd/faults/narrow.py edge_count_11_bits"
+fails = "bench:run/test=widths"
+
+[[fault]]
+name = "uhd_line_end_at_2048"
+build = "python3 uhd/faults/narrow.py line_end_at_2048"
+fails = "bench:run/test=widths"
+
+# Own checks on the derivative's layout (review findings C4 and C1)
+[[fault]]
+name = "uhd_line_macro_turned"
+build = "python3 tests/faults/damage.py turn build/uhd/place/dismon.def left_front.lines23.memory FS"
+command = "make uhd-check-floorplan"
+says = "left_front.lines23.memory is turned"
+needs = ["build/uhd/place/dismon.def"]
+
+[[fault]]
+name = "uhd_core_rows_dropped"
+build = "python3 tests/faults/damage.py rows build/uhd/scan/dismon.def 50"
+command = "make uhd-check-utilisation"
+says = "FAIL check-utilisation"
+needs = ["build/uhd/scan/dismon.def", "build/uhd/final/dismon.def"]
