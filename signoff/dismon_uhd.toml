@@ -20,6 +20,12 @@ vars = { dismon_mode = "shift" }
 name = "fakeram7_256x256"
 model = ["build/uhd/source/models/fakeram7_256x256.sv"]
 
+# Release 1.0's line SRAM, placed nowhere in the derivative. It is listed only so that the frozen
+# check can read release 1.0's final layout, whose SRAMs it is.
+[[macro]]
+name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+
 [[macro]]
 name = "fakeram7_256x32"
 model = ["build/uhd/source/models/fakeram7_256x32.sv"]

@@ -11,7 +11,7 @@ UHD_CONFIG := signoff/dismon_uhd.toml
 UHD_FLOW := $(abspath $(UHD_DIR))
 UHD_CHECKS := $(UHD_FLOW)/checks
 
-.PHONY: uhd-source uhd-bench uhd-ci uhd-synth uhd-early uhd-place uhd-groute uhd-layout uhd-check-floorplan
+.PHONY: uhd-source uhd-bench uhd-ci uhd-synth uhd-early uhd-place uhd-groute uhd-layout uhd-check-floorplan uhd-congestion
 
 # Release 2.2's copy with the derivative's RTL, model, bench, constraints and flow on top. The
 # cases are written again by the patched generator. The copy is made aside and synced by
@@ -95,3 +95,16 @@ uhd-equivalence: uhd-layout
 uhd-signoff: uhd-layout uhd-equivalence
 	status=0; signoff run $(UHD_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory uhd-checks || status=1; exit $$status
+
+# Congestion pictures of the global route, all layers and each one: the router's own global route
+# at the flow's layers and adjustment, dumped from the picture tool's heat map (it needs a display,
+# so it runs under xvfb-run) and drawn with the macro outlines
+UHD_CONGESTION := $(UHD_DIR)/groute/congestion
+uhd-congestion: uhd-groute
+	cd $(UHD_SOURCE) && SOURCE=. DEF=$(UHD_FLOW)/groute/dismon.def OUT=$(abspath $(UHD_CONGESTION)) \
+	  xvfb-run -a -s "-screen 0 1280x1024x24" openroad -gui -no_init -no_splash -threads $(THREADS) \
+	  $(abspath uhd/congestion.tcl) > $(abspath $(UHD_CONGESTION)).log 2>&1 < /dev/null
+	for csv in $(UHD_CONGESTION)_*.csv; do \
+	  python3 uhd/heatmap.py $$csv $(UHD_DIR)/groute/dismon.def $${csv%.csv}.png \
+	    $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef || exit 1; \
+	done
