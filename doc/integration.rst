@@ -7,6 +7,29 @@ which carries four copies of it, one for each stereo input pair. The port
 behaviour is in the interface specification and the design in the block
 specification.
 
+Release 3.0, the UHD derivative (in progress)
+=============================================
+
+Release 3.0 is a second hard macro for the UHD inputs, with lines of 128 to
+3840 pixels and frames of up to 2160 lines (2160p30), at 941 ps. It has
+release 1.0's ports, port widths, timing budgets and reset, and its pins lie
+on release 1.0's edges in release 1.0's order along each edge. Its outline
+is new and larger: a die of 272.38 x 171.72 um (46,774 um2) against
+221.02 x 139.32 um, so the pins stand at new places. No views are handed
+off yet. The outline is fixed at the derivative's RTL freeze (block
+specification, Release 3.0), and the views follow its closure.
+
+The report layout changes for every stream, HD streams included
+(interface specification, Release 3.0). Every field of release 2.2 keeps
+its bits. Bit 15 and bits 63:62 carry the twelfth bits of the line number
+(or map-line count), the valid count (or flagged-line count) and the
+edge-zone count (or empty-line count), and the frame number narrows to
+bits [61:56], modulo 64. A host that reads release 2.2's reports must mask
+bits 15 and 63:62 and take the frame number modulo 64. From the 65th frame
+after a reset, an HD stream's reports differ from release 2.2's in bits
+63:62. The disparity map, the latency of 13 cycles and the configuration
+packet are unchanged.
+
 Release 2.2
 ===========
 

@@ -1501,3 +1501,132 @@ The layout faults name no frozen item, which passes by construction when
 the start is the layout itself. Beyond the earlier lists, release 2.2
 leaves untested the active set's reset values, the frame after the reset
 under a fault, and the DRC windows that the draw leaves out.
+
+Release 3.0
+===========
+
+The derivative's model, case generator and bench are release 2.2's with
+the patches ``uhd/model.patch``, ``uhd/tests.patch`` and
+``uhd/bench.patch``, which make applies to a copy in ``build/uhd/``
+together with the RTL patch. The model implements the 3.0 widths and report
+layout and keeps the rows above a line in groups of 16 columns. Every
+case's expected files are written again by the patched generator. The bench
+keeps its twelve runs.
+
+Cases
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stream added
+     - Widened value above 2047 that it reaches
+   * - ``workload``
+     - 8 lines of 3840 pixels, the same 13 planes stretched to the wider
+       line
+     - valid word count 3,821
+   * - ``widths``
+     - a frame of width 4095 under ``E`` = 2047 with negative disparities
+       over about 3,000 columns (in place of 2.2's frame of width 2047)
+     - edge-zone count 2,556
+   * - ``widths``
+     - a 4148-pixel line, a first line of 4352 pixels, a 4296-pixel map line
+       and a 4096-pixel map line cut by a packet (2.2's streams of 2048
+       pixels that break the rules, at 4096)
+     - the line end after the 4096th pixel and the frame width of 4096 held
+       as 0
+   * - ``empty``
+     - 60 frames of one line, then a frame of 2,055 lines of 128 pixels,
+       all flagged
+     - map line number 2048, map lines 2,049 and flagged lines 2,049 in
+       the frame report, frame number 64 shown as 0
+   * - ``empty``
+     - a frame of 2,054 lines of 128 pixels, all empty
+     - empty lines 2,048, frame number 65 shown as 1
+
+The generator stops when a case loses one of these values, and prints
+where each is reached. The flagged and the empty lines of one frame cannot
+both pass 2047 without the count wrapping, so the long frames are two. They
+sit in the ``empty`` run, whose case no other run reuses, and take 2.16
+million of the bench's 3.26 million cycles.
+
+In every run the bench also checks that ``m_axis_disp_tlast`` and
+``m_axis_disp_tuser`` are 0 whenever ``m_axis_disp_tvalid`` is low, from
+the fifth cycle of a reset on (interface specification, Release 3.0). The
+check failed on the RTL with mutant 108 planted by hand, at cycle 4164 of
+``+test=empty``.
+
+Results
+-------
+
+All twelve runs pass on the derivative's RTL in the sign-off's bench
+check, with 265.625 Mpixel/s and 13 cycles of latency on every measured
+word. The bench check takes 13.1 s (3.5 s for release 2.2), of which the
+``empty`` run takes 10.6 s. The 3.0 model gives release 2.2's expected
+files on 2.2's stimuli once the reports are put back into 2.2's layout, up
+to the first line of more than 2048 pixels, where the two releases differ
+by design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (default draw)
+     - Result
+   * - coverage, lines
+     - 961 of 961 (100%)
+   * - coverage, branches
+     - 405 of 406 (99.8%); the input unit's line index never reaches 4095,
+       where it stops counting
+   * - mutants, all modules
+     - 27 of 30 caught, 1 proved equivalent
+   * - mutants, control logic
+     - 19 of 20 caught (18 before the tlast and tuser check)
+
+Survivors 4, 11, 27 and 101 are release 2.2's survivors 4, 12, 27 and 100
+of the default draw, renumbered, and the reasons given for them above hold
+unchanged. Survivor 108 of the first run (``stage_valid[4]`` stuck at 1 in
+the winner's ``res_last``) was real: after a line's last word, the stale
+tag kept ``res_last`` high, and the output's port register, which takes
+the winner's word while its FIFO is empty and the port is free, showed
+``tlast`` with ``tvalid`` low. The new check catches it, first in
+``+test=scenes``.
+
+Planted faults of release 3.0
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - What is planted
+     - Caught by
+   * - ``uhd_read_once_per_word``
+     - the line SRAMs read only in the slot of a word's first column
+       (review finding U3)
+     - ``bench:run/test=workload``
+   * - ``uhd_frame_number_8_bits``
+     - release 2.2's frame number, 8 bits at [63:56] (U4)
+     - ``bench:run/test=empty``
+   * - ``uhd_line_number_11_bits``, ``uhd_valid_count_11_bits``,
+       ``uhd_edge_count_11_bits``
+     - the twelfth bit of one line-report field left at 0 (U5)
+     - ``bench:run/test=empty``, ``bench:run/test=workload``,
+       ``bench:run/test=widths``
+   * - ``uhd_line_end_at_2048``
+     - a line ends after its 2048th pixel (U5)
+     - ``bench:run/test=widths``
+   * - ``uhd_line_macro_turned``
+     - a line SRAM turned to MX in the placed layout (C4)
+     - the own floorplan check
+   * - ``uhd_core_rows_dropped``
+     - 50 rows taken out of the layout at the start of placement (C1)
+     - the own utilization check
+
+Not tested in release 3.0: the frame report's twelfth bits of the flagged
+and empty line counts are reached but have no planted fault of their own,
+and neither has the frame report's map-line count, which shares the
+line number's fault only in the line report. Frames of more than 4,101
+lines, where the line numbers wrap, are not in any run. The gate-level runs
+of the sign-off take the long frames too, and their time is in the run
+record of the first full pass.
