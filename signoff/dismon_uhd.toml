@@ -52,7 +52,9 @@ start = "build/flow/final/dismon.def"
 keep = ["ports", "pin_order"]
 
 # Planted faults of the review of release 3.0: each puts one of release 2.2's widths or rules back
-# into the derivative's copy of the RTL, and the run whose stream reaches past it must fail.
+# into the derivative's copy of the RTL, and the run whose stream reaches past it must fail. The
+# empty run's case files are over 1 MB, which the faults' copies of the project leave out unless
+# they are named.
 [[fault]]
 name = "uhd_read_once_per_word"
 build = "python3 uhd/faults/narrow.py read_once_per_word"
@@ -62,11 +64,13 @@ fails = "bench:run/test=workload"
 name = "uhd_frame_number_8_bits"
 build = "python3 uhd/faults/narrow.py frame_number_8_bits"
 fails = "bench:run/test=empty"
+needs = ["build/uhd/source/tests/cases/empty/stim.hex", "build/uhd/source/tests/cases/empty/disp.hex"]
 
 [[fault]]
 name = "uhd_line_number_11_bits"
 build = "python3 uhd/faults/narrow.py line_number_11_bits"
 fails = "bench:run/test=empty"
+needs = ["build/uhd/source/tests/cases/empty/stim.hex", "build/uhd/source/tests/cases/empty/disp.hex"]
 
 [[fault]]
 name = "uhd_valid_count_11_bits"
