@@ -2043,3 +2043,35 @@ route. In run r16 the registers' arrivals at SS lie between 297.8 and
 340.3 ps (mean 315.8 ps), and the 127 port registers lie within 18.0 ps of
 the mean at SS and 12.1 ps at FF, inside the 30 ps (5% of 941 ps) that the
 ports allow.
+
+RTL freeze of release 3.0
+-------------------------
+
+The derivative's RTL (``uhd/rtl.patch`` on release 2.2's RTL) is frozen
+from the commit that adds this section, with the outline of run r16:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width x height (um)
+     - Area (um2)
+   * - die
+     - 272.38 x 171.72 (1.59:1)
+     - 46,774
+   * - core
+     - 270.22 x 169.56
+     - 45,818
+
+The first full pass (run r16) called for no RTL change. Its placed setup
+slack at SS, with scan flops, clock gates, 5% OCV and the 28 ps uncertainty
+in, was +12.9 ps, and its two sign-off misses were a flow setting (the
+power recovery's setup guard) and the configuration of the frozen check.
+The paths that other placement seeds missed by up to 174 ps in run r15 run
+from ``output_unit.rpt_room`` at the east edge through the input unit to
+the sequencer's credits at the west edge. They were left in the RTL,
+because the flow's repair closed them in every seed that was taken through
+global route, and registering ``rpt_room`` on the input side would move the
+input's handshake by a cycle. After the freeze an RTL change of the
+derivative needs a reason from a report, a review or a failing test, named
+in its commit message, and a change that moves the outline needs the same.

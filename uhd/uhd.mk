@@ -34,7 +34,7 @@ uhd-bench: $(UHD_DIR)/design.json
 	signoff run $(UHD_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/uhd_bench
 
 # Every layout stage runs in the copy, with the flow folder moved to build/uhd. The floorplan
-# takes the order of release 1.0's pins from its final layout.
+# takes the order of release 1.0's pins from its final layout, which is built first (in CI too).
 UHD_MAKE = PINS_DEF=$(abspath $(FLOW))/final/dismon.def \
   $(MAKE) --no-print-directory -C $(UHD_SOURCE) FLOW=$(UHD_FLOW) HANDOFF=$(UHD_FLOW)/handoff
 
@@ -47,7 +47,7 @@ uhd-ci: uhd-bench uhd-early
 	$(MAKE) --no-print-directory uhd-check-floorplan
 	$(UHD_MAKE) equivalence
 
-uhd-place: $(UHD_DIR)/design.json $(FLOW)/final/dismon.def
+uhd-place: $(UHD_DIR)/design.json $(FLOW)/final/dismon.odb
 	$(UHD_MAKE) $(UHD_FLOW)/place/dismon.odb $(UHD_FLOW)/place/dismon.png
 
 uhd-early: uhd-place
@@ -57,10 +57,10 @@ uhd-early: uhd-place
 uhd-check-floorplan:
 	cd $(UHD_SOURCE) && CHECK_DEF=$(UHD_FLOW)/place/dismon.def $(CHECKER) scripts/check_floorplan.tcl
 
-uhd-groute: $(UHD_DIR)/design.json $(FLOW)/final/dismon.def
+uhd-groute: $(UHD_DIR)/design.json $(FLOW)/final/dismon.odb
 	$(UHD_MAKE) $(UHD_FLOW)/groute/dismon.odb
 
-uhd-layout: $(UHD_DIR)/design.json $(FLOW)/final/dismon.def
+uhd-layout: $(UHD_DIR)/design.json $(FLOW)/final/dismon.odb
 	$(UHD_MAKE) $(UHD_FLOW)/eco/dismon.odb
 	$(MAKE) --no-print-directory $(UHD_DIR)/recover/dismon.odb
 	$(UHD_MAKE) $(UHD_FLOW)/final/dismon.gds $(UHD_FLOW)/final/dismon.png
