@@ -14,7 +14,7 @@ Release 3.0 is a second hard macro for the UHD inputs, with lines of 128 to
 3840 pixels and frames of up to 2160 lines (2160p30), at 941 ps. It has
 release 1.0's ports, port widths, timing budgets and reset, and its pins lie
 on release 1.0's edges in release 1.0's order along each edge. Its outline
-is new and larger: a die of 272.38 x 171.72 um (46,774 um2) against
+is new and larger: a die of 272.38 x 171.72 um (46,772 um2) against
 221.02 x 139.32 um, so the pins stand at new places. No views are handed
 off yet. The outline is fixed at the derivative's RTL freeze (block
 specification, Release 3.0), and the views follow its closure.

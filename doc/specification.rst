@@ -1868,7 +1868,7 @@ the SRAMs flush with its north edge lie on M4 tracks.
      - (6,427.7 x 1.12 + 17,460.2) / 0.54 = 45,665 um2 asked,
        270.22 x 169.56 um = 45,818 um2 given
    * - die
-     - 272.38 x 171.72 um = 46,774 um2 (1.59:1), the core 1.08 um inside
+     - 272.38 x 171.72 um = 46,772 um2 (1.59:1), the core 1.08 um inside
    * - utilization after placement
      - 55.0% (run r16)
 
@@ -2041,8 +2041,8 @@ SRAM clock pins hung on the register tree after it is built and their
 buffers sized at global route, and hold into the SRAMs repaired at global
 route. In run r16 the registers' arrivals at SS lie between 297.8 and
 340.3 ps (mean 315.8 ps), and the 127 port registers lie within 18.0 ps of
-the mean at SS and 12.1 ps at FF, inside the 30 ps (5% of 941 ps) that the
-ports allow.
+the mean at SS and 12.1 ps at FF, inside the flow's own bound of 30 ps and
+the 47 ps (5% of 941 ps) that the ports allow.
 
 RTL freeze of release 3.0
 -------------------------
@@ -2058,7 +2058,7 @@ from the commit that adds this section, with the outline of run r16:
      - Area (um2)
    * - die
      - 272.38 x 171.72 (1.59:1)
-     - 46,774
+     - 46,772
    * - core
      - 270.22 x 169.56
      - 45,818

@@ -10,7 +10,7 @@ gives the sign-off command's figures from the extracted layout, with hold at
 the worse of SS and FF. ``runs/signoff.csv`` holds the figures that the
 last recorded sign-off run of each configuration wrote (r06 for
 ``dismon``, r07 for ``dismon_recovery``, r09 for ``dismon_1200``, r11 for
-``dismon_1200_lp``, r13 for ``dismon_1200_eco``). Runs r09 to r11, the
+``dismon_1200_lp``, r13 for ``dismon_1200_eco``, r16 for ``dismon_uhd``). Runs r09 to r11, the
 figures of r12 and runs r13 and r14 are at the grade's period of 833 ps, the others
 at 941 ps.
 
@@ -209,3 +209,27 @@ at 941 ps.
      - 7,833
      - 42,104
      - `r14 <r14-release-run-2-2.rst>`_
+   * - r15
+     - c4ef4c2 (throwaway netlist)
+     - 32
+     - release 3.0: two macro arrangements through global route in the computed core, the histogram SRAMs stacked at the east end chosen
+     - +31.4 (global route, repaired)
+     - 0
+     - +8.6
+     - 0 at the first global route, 2 tracks after repair
+     - not routed
+     - not recorded
+     - not recorded
+     - `r15 <r15-uhd-arrangement.rst>`_
+   * - r16
+     - 2a225d8 (first sign-off), 40227b5 (second, recorded)
+     - 32
+     - release 3.0: the derivative's first full pass to GDS, whole sign-off in both modes (FAIL on frozen, slack, faults and record, then SIGNOFF PASS, recorded), own checks passed, RTL freeze
+     - +8.4 (-13.8 at the first sign-off)
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 7,808
+     - 40,711
+     - `r16 <r16-uhd-first-pass.rst>`_

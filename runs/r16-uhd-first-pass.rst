@@ -159,3 +159,64 @@ The own checks (``make uhd-checks``) on the same layout all passed:
 
 The flow's own proof of the final netlist against the RTL
 (``make uhd-equivalence``) gave EQUIVALENT in 27 s.
+
+Second sign-off
+===============
+
+The layout was built again at commit 40227b5 with the 25 ps guard (power
+recovery and fill only, since nothing before them changed; the final DEF
+equals the one checked above by MD5) and signed off with ``--record``
+from 13:53 to 14:37 UTC (44 minutes, with CI beside it in a memory
+cgroup):
+
+.. code-block:: text
+
+   PASS   frozen       2 of 2 items passed
+   PASS   slack        36 of 36 items passed
+   PASS   faults       8 of 8 items passed
+   N/A    record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dismon_uhd: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First sign-off (5 ps guard)
+     - Second sign-off (25 ps guard)
+   * - setup at SS
+     - -13.8 ps (``winner.run_second[0]`` to ``winner.term_product[8]``)
+     - +8.4 ps (the same path)
+   * - hold at FF
+     - +7.4 ps
+     - +7.4 ps (``window.left_hold[3][25]`` to ``window.ring[13][3][33]``)
+   * - shift mode setup at SS
+     - not recorded
+     - +4,638 ps
+   * - port register skew at SS, TT, FF
+     - not recorded
+     - 17.9, 13.6, 11.9 ps (at most 47.1)
+   * - clock slew at TT
+     - not recorded
+     - 28.5 ps (at most 60)
+   * - static IR drop, VDD and VSS
+     - passed
+     - 1.34% and 1.18% (at most 3%, estimate), worst at the lower
+       histogram SRAM
+   * - workload power at TT
+     - 87.134 mW
+     - 87.139 mW, of which the SRAMs' stated 56.87 mW (estimate)
+   * - DRC
+     - 0 on 101 of 504 windows
+     - 0 on 101 of 504 windows
+   * - wire, vias
+     - 474,396 um
+     - 474,396 um, 448,886 vias, 0 router violations
+
+Every planted fault was caught: the six RTL faults by the named bench runs
+(``empty``, ``workload`` and ``widths``), the turned macro by the
+floorplan check and the dropped rows by the utilization check. The figures
+in ``runs/signoff.csv`` are this run's.
+
+Not checked here: the derivative's views (none are built yet), DRC outside
+the default draw of 101 windows, timing and power of the SRAMs beyond their
+typical abstract models, and a second placement seed of the full RTL.

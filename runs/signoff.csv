@@ -97,3 +97,22 @@ dismon_recovery,setup_slack_ns,0.05707
 dismon_recovery,synth_cells,36187
 dismon_recovery,timed_endpoints,53296
 dismon_recovery,wire_length_um,394552
+dismon_uhd,bench_busy_end_ns,115886
+dismon_uhd,bench_busy_start_ns,259.246
+dismon_uhd,bench_idle_end_ns,119320
+dismon_uhd,bench_idle_start_ns,117438
+dismon_uhd,bench_latency_max_cycles,13
+dismon_uhd,bench_latency_min_cycles,13
+dismon_uhd,bench_mpixel_per_s,265.625
+dismon_uhd,cell_area_um2,7807.81
+dismon_uhd,core_area_um2,45817.8
+dismon_uhd,die_area_um2,46772.4
+dismon_uhd,excepted_endpoints,0
+dismon_uhd,exceptions,2
+dismon_uhd,hold_slack_ns,0.007431
+dismon_uhd,period_ns,0.941
+dismon_uhd,power_mw,87.1385
+dismon_uhd,setup_slack_ns,0.008361
+dismon_uhd,synth_cells,36949
+dismon_uhd,timed_endpoints,55550
+dismon_uhd,wire_length_um,474396
