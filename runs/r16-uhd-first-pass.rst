@@ -217,6 +217,24 @@ Every planted fault was caught: the six RTL faults by the named bench runs
 floorplan check and the dropped rows by the utilization check. The figures
 in ``runs/signoff.csv`` are this run's.
 
-Not checked here: the derivative's views (none are built yet), DRC outside
-the default draw of 101 windows, timing and power of the SRAMs beyond their
+Two more DRC draws on the same GDS (``signoff run signoff/dismon_uhd.toml
+--only drc --seed 2`` and ``--seed 3``, 11 minutes each) passed with 0
+violations. ``scripts/drc_windows.py`` matched the three draws' window GDS
+files to the 28 x 18 grid of the die's 504 windows:
+
+.. code-block:: text
+
+   build/signoff/dismon_uhd/drc: 101 windows, 101 distinct, 0 unsure, 101 not drawn before, 101 of 504 so far
+   seed 2: 101 windows, 101 distinct, 1 unsure, 57 not drawn before, 158 of 504 so far
+   seed 3: 101 windows, 101 distinct, 1 unsure, 35 not drawn before, 193 of 504 so far
+   windows at least half over an SRAM: 214, drawn 32
+   windows over the 6 channels between SRAMs: 15, drawn 7
+   densest tenth of the other windows (cell density 0.60 to 0.67): 29, drawn 27
+
+The draws favour the cell band, as on the earlier releases. The line SRAMs'
+4.06 um channels lie inside windows that are mostly over an SRAM, so they
+count among the 214, of which 32 were drawn.
+
+Not checked here: the derivative's views (none are built yet), the 311
+windows that no draw took, timing and power of the SRAMs beyond their
 typical abstract models, and a second placement seed of the full RTL.
