@@ -235,6 +235,16 @@ The draws favour the cell band, as on the earlier releases. The line SRAMs'
 4.06 um channels lie inside windows that are mostly over an SRAM, so they
 count among the 214, of which 32 were drawn.
 
+Releases 1.0 to 2.2
+===================
+
+No released or locked file changed. In a clean clone of commit 36f2c38,
+``make build/flow/final/dismon.gds eco-layout grade-layout grade-lp-layout
+grade-eco-layout`` rebuilt the five released layouts in 13 minutes with the
+same final DEFs as run r14 (MD5 32f4279d, edd8950a, 3b268f15, f18690b5 and
+5e0d83c3 for 1.0, 1.1, 2.0, 2.1 and 2.2). Their sign-off runs were not
+repeated.
+
 Not checked here: the derivative's views (none are built yet), the 311
 windows that no draw took, timing and power of the SRAMs beyond their
 typical abstract models, and a second placement seed of the full RTL.
