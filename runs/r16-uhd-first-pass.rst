@@ -28,7 +28,11 @@ first detailed route and were mended before the layout below:
 * 626 spacing faults on M1 and M2 between the rails of the rows in the gap
   and the east edge of ``right_front.lines01``. The rows began at the
   macro's edge, where its obstruction reaches. Rows now stop 0.54 um east
-  of a macro.
+  of a macro. With that change alone the floorplan stopped on its own
+  budget (``regions over their density: histogram``), because the
+  histogram's region still began at the macro's edge and held 0.54 um
+  less of rows than it was sized for. The region now begins where the
+  rows do.
 * One M4 spacing fault at the pins where the two stacked histogram SRAMs
   met. They now stand 0.48 um (ten M4 tracks) apart, so every pin stays on
   a track.
