@@ -87,5 +87,42 @@ slack at global route in every seed, and the histogram's logic in rows
 beside its SRAMs' pins. What B costs is 165 more hold buffers, and 282
 more of them into the SRAMs, which the channels' track count allows for.
 
+Both arrangements were laid out again through global route on the full
+RTL with the flow of commit d46e280, A with ``histogram_stacked 0`` as its
+only change (``make uhd-groute`` with that setting in a folder of its own).
+This repeats the comparison from committed files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (full RTL)
+     - A, row of eight
+     - B, histogram column (run r16)
+   * - channels (um)
+     - 14.80, 5.47 x 5, 6.39, 5.46
+     - 13.39, 4.06 x 5, column 8.37
+   * - placed setup WNS at SS
+     - +25.3 ps
+     - +12.9 ps
+   * - global route setup WNS, before and after repair
+     - +6.1, +22.6 ps
+     - -2.4, +39.1 ps
+   * - hold after global route
+     - +8.5 ps
+     - +7.4 ps
+   * - overflow after repair
+     - 0
+     - 0
+   * - wirelength at global route
+     - 587,914 um
+     - 574,191 um
+   * - hold buffers (into SRAMs)
+     - 1,636 (452)
+     - 1,182 (320)
+
+B keeps less wire and more setup slack after repair, and on the full RTL
+it also takes fewer hold buffers. The placed slack favours A here, by a
+margin that the seeds above show to be within the placement's spread.
+
 Not done: a third arrangement, placement seeds beyond those above, and
-detailed routing of either arrangement on the throwaway netlist.
+detailed routing of A.
