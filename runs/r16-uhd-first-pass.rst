@@ -239,6 +239,12 @@ The draws favour the cell band, as on the earlier releases. The line SRAMs'
 4.06 um channels lie inside windows that are mostly over an SRAM, so they
 count among the 214, of which 32 were drawn.
 
+The floorplan's channel sizing was seen to stop on a bad setting: with the
+widest channel allowed set to 3 um in a scratch copy, the floorplan stage
+ended with ``slot {left_front.lines45.memory} needs a channel wider than 3.0
+um for 546 tracks``. Its pin-order check has not been seen to fail, since
+the pins are placed from release 1.0's own order.
+
 Releases 1.0 to 2.2
 ===================
 
