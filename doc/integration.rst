@@ -252,7 +252,8 @@ again for a clock of 833 ps (1.2 GHz). It drops into the place of 1.0 or
   ``clk``.
 * The latency of 13 cycles with the output ready is 10.83 ns at 833 ps
   (12.23 ns at 941 ps). The reset must still be low for 16 cycles
-  (13.3 ns), and ``s_axis_tready`` rises 258 cycles (215 ns) after it.
+  (13.3 ns), and ``s_axis_tready`` rises 258 cycles (215 ns) after the
+  edge that samples it high.
 * At 1.2 GHz and 32 lanes the block carries 300 Mpixel/s.
 
 Take ``handoff-2.0/`` for a copy of release 2.0 at any period from 833 ps
@@ -700,11 +701,12 @@ Clocks, reset and test
 
 ``clk`` is the only clock, with no divided or asynchronous clock inside, so
 there is no crossing at the boundary. ``rst_n`` is synchronous and must be
-low for at least 16 cycles. After it rises, ``s_axis_tready`` comes up
-after 258 cycles, once the histogram banks are clear. ``scan_en`` must be
-0 in functional operation. Scan shifts through 16 chains from
-``scan_in[i]`` to ``scan_out[i]`` at 10 ns, with muxed-D scan flops that
-have only an inverted output, so every stage of a chain inverts.
+low for at least 16 cycles. ``s_axis_tready`` first rises after the 258th
+edge following the edge that samples it high, once the histogram banks are
+clear. ``scan_en`` must be 0 in functional operation. Scan shifts through
+16 chains from ``scan_in[i]`` to ``scan_out[i]`` at 10 ns, with muxed-D
+scan flops that have only an inverted output, so every stage of a chain
+inverts.
 
 Idle copies
 ===========

@@ -201,9 +201,10 @@ been computed. One frame report follows the last line report of each
 frame, when the frame has closed (at the next start of frame or
 configuration packet). A frame with fewer than seven lines gives only a
 frame report. Report words keep their order and are never dropped: a map
-line does not start, and a frame-closing beat is not accepted, until the
-report entry for it is reserved, so backpressure on ``m_axis_rpt`` stalls
-``s_axis`` instead of losing reports.
+line does not start, and a frame-closing beat does not take effect, until
+the report entry for it is reserved. The input can take one such beat while
+no entry is free and holds it, with ``s_axis_tready`` low, until one is, so
+backpressure on ``m_axis_rpt`` stalls ``s_axis`` instead of losing reports.
 
 Line report (``tlast = 0``):
 
@@ -291,8 +292,9 @@ Requests that meet
      - the second replaces the first as the pending set
    * - a frame-closing beat while the previous frame's report is still to be
        written
-     - the beat waits (``s_axis_tready`` low) until that report is written,
-       so the two frame reports keep their order
+     - the input takes the beat and holds it, with ``s_axis_tready`` low,
+       until that report is written, so the two frame reports keep their
+       order
    * - both outputs stalled
      - each stream keeps its own order and loses nothing. The disparity
        output holds 6 words and the report output 4, and the input stops
@@ -300,8 +302,9 @@ Requests that meet
        the two streams is free: a line report can leave before or after the
        last words of its map line
    * - ``rst_n`` low in the same cycle as a transfer on any port
-     - the reset wins; a beat accepted in that cycle is lost, and the words
-       still held in the outputs are discarded
+     - the reset wins; a beat accepted in that cycle is lost, a word that an
+       output transfers at that edge is delivered, and the words held behind
+       it are discarded
 
 Streams that break the rules
 ============================
@@ -360,10 +363,12 @@ buffers. These keep, for every group of eight columns (0 to 7, 8 to 15 and
 so on), the last six lines that reached the group. A line writes a group
 when the pixel of the group's last column arrives, or at ``tlast``. In the
 group where ``tlast`` falls, the columns past the line's end take the
-pixels last received at the same positions of a group, which are normally
-those of the line's previous group. A line cut by a frame close leaves its
-unfinished group unwritten. Neither reset nor a start of frame clears the
-buffers, and their contents are unknown after power-up.
+pixels last received at the same positions of a group (beats dropped while
+no frame is open do not count), which are normally those of the line's
+previous group. A line cut by a frame close leaves its unfinished group
+unwritten. Neither reset nor a start of frame clears the buffers, and their
+contents are unknown after power-up. A reset drops the left pixels still in
+the delay line, so rows written before a reset are unspecified after it.
 
 In a legal frame every line above a map line reaches all of its columns, so
 this is the census of the block specification. After a shorter line the
@@ -374,7 +379,7 @@ back, and in columns 100 to 103 a row that holds the short line's pixels of
 columns 92 to 95. A longer line sees, past the end of the lines above it,
 whatever older lines last reached those columns, possibly in earlier
 frames. Its words there are unspecified as long as no line since power-up
-has reached them.
+or the last reset has reached them.
 
 Lines beside a short line
 -------------------------
@@ -384,15 +389,15 @@ and after it in the stream have at least 64 pixels, and when a next frame's
 first line that follows it and ends at its ``tlast`` has at least 72. A
 first line that a frame close cuts sets no frame width, so 64 pixels are
 enough there. The rest of a line of more than 2048 pixels counts as a line
-of its own here. Otherwise candidates near the
-ends of the map line can reach the census words of the line two lines away,
-which carry the same line parity, and its last words can take the next
-frame's width for their edge zones. The values of its words and its report
-fields are then unspecified, while the number of words and their tags still
-follow the rules, with three exceptions. A line of one or two pixels gives
-three words. It can also take away up to two words before the last from the
-map line just before it. Map line 0 with fewer than four pixels carries no
-``tuser``.
+of its own here. Beats dropped while no frame is open are not lines here.
+Otherwise candidates near the ends of the map line can reach the census
+words of the line two lines away, which carry the same line parity, and its
+last words can take the next frame's width for their edge zones. The values
+of its words and its report fields are then unspecified, while the number
+of words and their tags still follow the rules, with three exceptions. A
+map line of one or two pixels gives three words and can also take away up
+to two words before the last from the map line just before it. Map line 0
+with fewer than four pixels carries no ``tuser``.
 
 A scan cut short
 ----------------
@@ -405,18 +410,27 @@ cycle, so the scan ends at cycle ``272 + n``, where ``n`` is the number of
 pairs that hold a count. The two banks take turns with every map line since
 reset. The last words of two map lines are as far apart as the beats that
 end the lines, that is the ``tlast`` beats or the last pixels before a cut,
-and up to two cycles more for a line cut by a configuration beat. With
-``s_axis_tvalid`` held high a line takes 4 cycles a pixel, so only a line of fewer than ``(272 + n) / 4`` pixels, at most 132,
-can end during the scan of the map line before it. A legal frame never
-does, because a 128-pixel line holds at most 122 pairs with a count.
+and up to two cycles more for a line cut by a configuration beat. This
+holds while ``s_axis_tvalid`` stays high and both outputs are ready from the
+first of these beats to the second. Otherwise they can be nearer or
+further apart than the beats, though never nearer than 4 cycles for each
+pixel of the second line, and whether the second line ends during the scan
+of the first is unspecified. Either way only a line of fewer than
+``(272 + n) / 4`` pixels, at most 132, can end during the scan of the map
+line before it. A legal frame never does, because a 128-pixel line holds at
+most 122 pairs with a count.
 
 When a map line ends before the scan of the one before it has finished,
 that scan stops there:
 
 * The earlier line's report carries the empty flag, ``near``, ``far`` and
   valid word count of the last line report whose scan finished, in any
-  frame. Its line number, edge-zone count and frame number are its own, and
-  its flags are tested on the repeated fields.
+  frame. When no scan has finished since the last reset, the repeated
+  fields are unspecified. Its line number, edge-zone count and frame
+  number are its own. The divergence and depth-budget flags are tested on
+  the repeated fields, and the edge flag on its own count and the repeated
+  empty flag, so all three flags are 0 when the repeated empty flag is
+  set.
 * Pairs that the scan had not cleared keep their counts. The next map line
   that uses the same bank, two map lines later and possibly in the next
   frame, takes its percentiles over its own words and those counts, while
@@ -463,7 +477,9 @@ does with a line that breaks the rules is as given above.
 
 A closing beat that waits for the previous frame's report (``s_axis_tready``
 low) does not stop the pad slots that push that frame's last words out of
-the delay line, even when it cuts a line.
+the delay line, even when it cuts a line. A closing beat that cuts a line
+and waits for a report entry holds back the cut line's last words until the
+beat takes effect.
 
 Release 1.0
 -----------
@@ -501,7 +517,8 @@ raised only when a slot can start at that time.
 With ``s_axis_tvalid`` held high, pixel beats are accepted one every 4
 cycles (``G``) with no bubble across lines and frames, which is
 265.6 Mpixel/s at 1.0625 GHz. Configuration beats and dropped pixel beats
-are accepted one every 4 cycles.
+are accepted one every 4 cycles, and at 16 lanes one a slot (8 cycles)
+while slots run.
 
 Reset
 =====

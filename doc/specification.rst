@@ -210,8 +210,10 @@ starts exactly one slot. After the last pixel of a line, when the next line
 has not begun, the sequencer runs pad slots until the previous line has
 drained, so pad slots never lie inside a line. In release 1.1 a line that
 a closing beat cuts also lets them run while that beat waits for the
-previous frame's report (see Release 1.1). The group phase counts 0 to
-``G - 1`` within a slot.
+previous frame's report (see Release 1.1). The cut line's own pad slots
+start when the closing beat takes effect, so a closing beat that waits for
+a report entry holds back the cut line's last words. The group phase
+counts 0 to ``G - 1`` within a slot.
 
 A slot starts only when:
 
@@ -551,15 +553,19 @@ output before the work that makes it starts. The output counts the
 committed entries, which are the words it holds plus the reservations not
 yet pushed. The input unit reserves one entry with the first beat of every
 input line that makes a map line (for its line report) and one with every
-frame-closing beat (for the frame report), and takes such a beat only
+frame-closing beat (for the frame report), and acts on such a beat only
 while ``rpt_room`` shows a committed count below ``RPT_DEPTH``. A push
 turns a reservation into a held word and leaves the count alone, so only a
 reservation or a transfer on ``m_axis_rpt`` moves it. ``rpt_room`` is
-registered from the next count, so a reservation is already counted in the
-following cycle. ``rpt_push`` is never refused and the monitor needs no
-stall. When the consumer holds ``m_axis_rpt_tready`` low, the count reaches
-``RPT_DEPTH`` after four entries, and the next beat that needs an entry
-waits on ``s_axis`` instead.
+registered from the next count, so a reservation is counted in the cycle
+after ``rpt_reserve``, two cycles after the beat that made it.
+``s_axis_tready`` looks at ``rpt_room`` only between the lines of an open
+frame, and sees a reservation that late, so the input can take one beat
+that needs an entry while none is free, and the beat register holds it. ``rpt_push`` is never refused and the
+monitor needs no stall. When the consumer holds ``m_axis_rpt_tready`` low,
+the count reaches ``RPT_DEPTH`` after four entries, and the next beat that
+needs an entry waits, in the beat register or on ``s_axis``, with
+``s_axis_tready`` low, instead.
 
 Configuration sets
 ------------------
@@ -790,9 +796,10 @@ forced on during reset and no slot starts, so invalid tags shift through
 the stages that have no reset of their own (the winner's tag delay, the
 window's phase registers). The histogram then clears both
 banks in 256 cycles, and ``s_axis_tready`` first rises after the 258th edge
-that samples ``rst_n`` high. The minimum length of 16 cycles covers the two
-edges of the reset copies and the 13 edges of the winner pipeline, whose
-gate is forced on during reset, so no word in flight survives a reset.
+following the edge that samples ``rst_n`` high. The minimum length of 16
+cycles covers the two edges of the reset copies and the 13 edges of the
+winner pipeline, whose gate is forced on during reset, so no word in flight
+survives a reset.
 
 Four root clock gates (``dismon_clock_gate``) sit next to the clock entry:
 
